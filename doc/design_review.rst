@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the requirements and working concrete cases
+through it. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that
+covers it. A second round of cases (S1 to S5) came after the first; they changed the floorplan and the power sequencing.
+The status column says what has been run. A row whose test has not passed says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The only eligible peer is handed over at cycle 0 and again at cycle 2. The second cursor read meets the first
+       write-back, so a chunk is read twice or the cursor is stale, and a third read can pass a cap of 2.
+     - serious
+     - In-flight count and last-chunk flag change at hand-over. A read of a peer with a write-back pending takes the
+       written-back value by forwarding.
+     - bench run ``one_peer`` (caps 1 and 2); Murphi pipeline model
+   * - O2
+     - 256 one-beat reads end in 256 consecutive cycles, but the single-port byte-count macro takes one update per two
+       cycles. 128 updates queue up, one is lost and a completion never posts.
+     - serious
+     - Updates of one peer merge in a small queue, and a full queue holds the drain.
+     - bench run ``short_reads`` with ``cpl_ready`` low
+   * - O3
+     - With ``dma_ready`` low for 200 cycles the completion of a 4 KiB read leaves before any host write.
+     - serious
+     - The byte count is updated when the DMA engine accepts a read's last beat.
+     - bench run ``backpressure`` (completion after all of its peer's bytes)
+   * - O4
+     - Staging fills at edge c and the registered ready falls at c+2, so the beats in R1 to R3 have no entry.
+     - serious
+     - ``rsp_ready`` falls while the free entries are no more than the beats that can still arrive.
+     - bench run ``backpressure`` (long ``dma_ready`` stalls at full input rate)
+   * - O5
+     - After one ``dma_ready`` stall the staging write and read meet in one bank, and placement drops to 0.825 beats
+       per cycle against 0.90 offered.
+     - moderate
+     - The write wins a bank conflict, and a two-entry buffer after the staging read hides the lost read cycles.
+     - bench run ``backpressure`` (``dma_ready`` high nine cycles in ten)
+   * - L1
+     - Scan flops have synchronous resets only, but the root gate's enable terms are behind closed clamps at
+       power-up, so the engine gets no clock edge during its reset.
+     - serious
+     - Every clock gate's enable includes the reset, and each reset's minimum length is stated in clock edges.
+     - four-state power-down simulation of the final netlist; bench runs ``power_cycle`` and ``reset_min``
+   * - L2
+     - Credits returned while the engine clock is gated or off are dropped, and the pool shrinks until no read issues.
+     - serious
+     - The credit counter is always-on on the ungated clock, and the credit source grants its pool again after
+       ``rst_n``.
+     - bench run ``credits``; bench run ``power_cycle``
+   * - L3
+     - With 200 reads in flight ``rst_n`` frees every tag, and late beats land at a wrong offset or in a new read.
+       ``reg_rst_n`` alone dropped ``pwr_req`` before the clamps closed, with no drain.
+     - serious
+     - Beats of tags not in use are dropped, and no tag is claimed for a quiet time. ``reg_rst_n`` closes the clamps
+       and asserts the engine reset ahead of ``pwr_req`` falling.
+     - bench runs ``reset_clk``, ``reset_reg`` and ``stale_beats``; four-state power-down simulation
+   * - L4
+     - After ``rst_n`` alone the ``clk`` half of the register crossing sees a stale toggle and repeats the last write.
+       An engine read between clamp close and engine reset is never acknowledged.
+     - serious
+     - Either reset clears both halves of ``reg_cdc``. A pending access ends with 0x07 when the ``clk`` half enters
+       reset. Every sequencer state but ON counts as off, and the clamps close only with no engine access pending.
+     - bench runs ``reset_clk``, ``reset_min`` and ``power_cycle``
+   * - L5
+     - The byte-count queue, the completion FIFO with ``cpl_ready`` low, and staging near full all lose data.
+     - serious
+     - An almost-full mark on each holds ``rsp_ready``.
+     - bench runs ``short_reads`` and ``backpressure``
+   * - B1
+     - Four staging macros stacked in one 187 um column collide with the cursor row in a 198 um engine.
+     - serious
+     - The staging macros are two columns of two in the north centre, with the cursor row below them.
+     - floorplan check in CI; first placed run
+   * - B2
+     - A core sized on synthesized cells reads about 56.5% once scan, hold buffers and the tree are in.
+     - serious
+     - Utilization is defined on the final placed cells plus macros, and the core is sized from the synthesized area
+       times 1.2 or more.
+     - utilization in the floorplan check on each placed run
+   * - B3
+     - ``rsp_valid`` arrives 500 ps after the mean clock but the root gate samples about 300 ps earlier, a slack of
+       about -150 ps.
+     - serious
+     - ``rsp_valid`` is no enable term, since a legal response always has its tag in use, and ``rsp_ready`` is held
+       low while the gate is closed.
+     - placed and routed timing of the gate's enable; bench run ``stale_beats``
+   * - B4
+     - The base macro turned R90 faces the die edge, with the cursor unit behind 42 um of macro.
+     - moderate
+     - Superseded by S5: the base macro is upright.
+     - floorplan check (macro orientation)
+   * - B5
+     - The byte-count macro serves one update per two cycles, and staging banks meet after a one-cycle stall.
+     - moderate
+     - As O2 and O5.
+     - as O2 and O5
+   * - S1
+     - ``reg_rst_n`` falls 200 ps before a ``clk`` edge and closes the clamps asynchronously. Some ``dma_addr`` bits are
+       already 0 while ``dma_valid`` is still 1, and 64 bytes land at a wrong host address.
+     - serious
+     - The assertion of ``reg_rst_n`` is synchronized into ``clk``, and the clamps close from a ``clk`` flop whose path
+       is timed to one cycle. The engine reset follows, and only then ``pwr_req`` falls.
+     - bench run ``reset_reg``; timing of the clamp-enable paths in every mode
+   * - S2
+     - After a forced power-down with 256 reads in flight the 16,384 held-back beats take 18.2 us to drain, and a
+       quiet time that starts at reset release ends while about 184 old beats remain. They land in new reads.
+     - serious
+     - The quiet count runs only while ``rsp_ready`` is open and restarts on every beat accepted before claims are
+       allowed.
+     - bench run ``power_cycle`` (beats held back during power-off); Murphi tag-protocol model
+   * - S3
+     - A quick power-up sees the old ``pwr_ok`` still high and opens the clamps on a collapsing rail.
+     - serious
+     - After ``pwr_req`` falls, and after ``reg_rst_n``, a power-up waits until ``pwr_ok`` has been sampled 0.
+     - bench run ``power_cycle`` with a slow regulator model
+   * - S4
+     - A forced power-down loses the credits of a claimed descriptor that ``req_ready`` has not yet taken, and issue
+       stops after enough such events.
+     - serious
+     - The always-on credit unit holds the credits of the waiting descriptor and adds them back if the clamps close
+       before it is accepted.
+     - bench run ``power_cycle`` (forced power-down with ``req_ready`` low)
+   * - S5
+     - The base SRAM turned R270 is not manufacturable in a FinFET process, because its gates would run across those
+       of every other cell.
+     - serious
+     - Macros take only R0, R180, MX and MY. The base macro stands upright in a widened corner of the always-on L.
+     - floorplan check in CI (macro orientation)
