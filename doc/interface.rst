@@ -188,7 +188,8 @@ Credits
 ``crd_count`` is the number of receive-buffer credits returned in that cycle, one credit for one 64-byte beat of
 receive buffer. It has no handshake. The engine keeps the count in a 16-bit counter on the always-on side that is 0
 after ``rst_n`` and that counts while the engine clock is gated or the engine is off. The credit source must grant its
-whole pool again after ``rst_n``, and the pool must not exceed 65,535. A read is issued only while the counter holds
+whole pool again after ``rst_n`` and return no credit for beats of reads issued before the reset, and the pool must
+not exceed 65,535. A read is issued only while the counter holds
 at least its beats. The credits of a read are taken in its claim cycle. Credits returned in a claim cycle are added in
 the same cycle and can be used from the next claim on. If the engine is isolated (power-down or ``reg_rst_n``) while a
 claimed descriptor still waits at ``req`` unaccepted, its credits are returned to the counter.
@@ -390,7 +391,7 @@ Addresses are byte addresses of 32-bit registers. Reserved bits read 0 and ignor
      - RW
      - engine
      - 0x0000_0000
-     - write [7:0] peer: post it; read [7:0] last peer written, [8] REJECTED
+     - write [7:0] peer: post it; read [7:0] peer of the last write, taken or not, [8] REJECTED
    * - 0x1400 + 4p
      - ``BYTES[p]``
      - RO
@@ -429,9 +430,9 @@ Addresses are byte addresses of 32-bit registers. Reserved bits read 0 and ignor
   the base of peer ``p`` as ``{BASE_HI, staged BASE_LO}`` in one step. A read returns that half of the stored base, not
   the staged value. The base table is on the always-on supply and keeps its contents while the engine is off. Its
   contents are not reset.
-- Each read takes the base of its peer when it is prepared, whole. A base written while its peer is active is taken by
-  the reads prepared after the write; the order against a read being prepared in the same cycle is free. Software
-  should write a base only while its peer is not active.
+- Each read takes the base of its peer whole, at some cycle between its hand-over and its claim. A base written
+  while its peer is active is taken by the reads that take their base after the write, and the order against a read
+  taking its base in the same cycle is free. Software should write a base only while its peer is not active.
 
 Power control
 -------------
@@ -570,7 +571,7 @@ Where requests meet
      - Taken if the state was ON when the access started; later accesses complete with 0x07
    * - Two response beats of one tag in consecutive cycles
      - Both are placed, at consecutive host addresses
-   * - A last beat and a claim of the same peer in one cycle
+   * - A last beat and a hand-over of the same peer in one cycle
      - The in-flight count drops and rises in the same cycle; the count stays exact
 
 Performance
