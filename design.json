@@ -9,6 +9,11 @@
     "rtl/sram_256x32.v",
     "rtl/regfile_128x64.v",
     "rtl/sram_64x256.v",
+    "rtl/word_select.v",
+    "rtl/lowest_set.v",
+    "rtl/beat_address.v",
+    "rtl/threshold_mask.v",
+    "rtl/prefix_adder.v",
     "rtl/reg_port.v",
     "rtl/pwr_seq.v",
     "rtl/reg_cdc.v",
@@ -28,14 +33,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.1111, "target_ns": 1.1111},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.1111,
+      "target_ns": 1.1111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "a2a_pull_tb",
-    "files": ["tb/a2a_pull_tb.sv"],
+    "files": [
+      "tb/a2a_pull_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -57,9 +82,25 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/a2a_ref.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "mk/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -279,6 +279,9 @@ left by the access before it, and then the code is 0x00.
 When several apply, 0x06 wins over 0x05, and 0x05 over 0x07. An access that fails with 0x05, 0x06 or 0x07 has no
 effect and is acknowledged within 4 ``reg_clk`` cycles of its start, except an access already crossing into the
 ``clk`` domain when ``rst_n`` falls, which ends with 0x07 within 64 cycles. Such an access never waits for the engine.
+A ``BASE_HI`` write that ends so may have reached the base table before the reset, because only its acknowledge is
+lost, so that base then holds either its old or its new value. An engine register write that ends so has no lasting
+effect, since the reset clears the engine.
 
 Register map
 ^^^^^^^^^^^^
@@ -397,7 +400,8 @@ Addresses are byte addresses of 32-bit registers. Reserved bits read 0 and ignor
      - RO
      - engine
      - 0x0000_0000
-     - [23:0] bytes of peer ``p`` accepted by the DMA engine since its post
+     - [23:0] bytes of peer ``p`` accepted by the DMA engine since its post; 0 for a peer not posted since the
+       engine reset
    * - 0x2000 + 8p
      - ``BASE_LO[p]``
      - RW
@@ -519,7 +523,11 @@ sampled 0), ``STATUS.CODE`` is 0x00 and ``PWR_CTRL`` is 0. The credit counter ke
 No port accepts a transfer while the logic behind it is in reset: ``rsp_ready`` is 0 while the engine is in reset or
 isolated, ``reg_ack`` is 0 while the register port is in reset, and ``crd_count`` is ignored while ``rst_n`` holds the
 ``clk`` domain in reset. Every output is 0 during a reset of its domain, except ``pwr_req``, which falls as stated
-above. A request held on ``reg_req`` through a ``reg_rst_n`` reset is taken at the first edge after the release.
+above. A request held on ``reg_req`` through a ``reg_rst_n`` reset is taken at the third ``reg_clk`` edge after
+``reg_rst_n`` rises, once the release has passed the synchronizer.
+
+After ``rst_n`` rises, ``crd_count`` is counted from the fourth ``clk`` edge on, so the credit source starts its grant
+no earlier than that. ``STATUS.CLK_UP`` rises within 8 ``reg_clk`` cycles of ``rst_n`` rising.
 
 Modes
 -----

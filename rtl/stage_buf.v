@@ -1,0 +1,384 @@
+// Staging buffer of 128 beats in two alternating banks, and the drain to the DMA engine.
+module stage_buf (
+  input  wire         clk,
+  input  wire         reset_n,
+  input  wire         scan_en,
+
+  // STAGING WRITE
+  input  wire         write_valid,
+  input  wire [511:0] write_data,
+  input  wire [57:0]  write_addr,
+  input  wire [5:0]   write_be_count,
+  input  wire         write_last,
+  input  wire [7:0]   write_peer,
+  input  wire [5:0]   write_count,
+  output reg  [7:0]   stage_count,
+
+  // HOST WRITES
+  output reg          dma_valid,
+  output wire [63:0]  dma_addr,
+  output reg  [511:0] dma_data,
+  output reg  [63:0]  dma_be,
+  input  wire         dma_ready,
+
+  // BYTE-COUNT UPDATE
+  output reg          update_valid,
+  output reg  [7:0]   update_peer,
+  output reg  [12:0]  update_length,
+  input  wire         update_ready,
+
+  // STATUS
+  input  wire         pipe_empty,
+  output wire         response_empty
+);
+
+  localparam SIDE = 79;                  // address 58, byte-enable count 6, last 1, peer 8, beat index 6
+
+  reg  [6:0]      write_entry;
+  reg  [6:0]      read_entry;
+  reg             landing0;              // bank 0 read data on its outputs this cycle
+  reg             landing1;
+  reg  [SIDE-1:0] even_side;
+  reg  [SIDE-1:0] odd_side;
+  reg             buffer0_valid;
+  reg             buffer1_valid;
+  reg             head;                  // bank of the next beat to leave
+  reg  [511:0]    buffer0_data;
+  reg  [511:0]    buffer1_data;
+  reg  [SIDE-1:0] buffer0_side;
+  reg  [SIDE-1:0] buffer1_side;
+  reg  [57:0]     out_addr;
+  reg             out_last;
+  reg  [7:0]      out_peer;
+  reg  [12:0]     out_length;
+  reg             skid_valid;
+  reg  [7:0]      skid_peer;
+  reg  [12:0]     skid_length;
+  reg             stage_empty;
+
+  wire            room_one;
+  wire            room_two;
+
+  // BANK ACCESS
+  // Even entries are in bank 0 and odd entries in bank 1. When the write and the read meet in one bank, the write
+  // goes ahead and the read waits a cycle. In a cycle without a write both banks are read, so a gap in the writes
+  // does not bring the two pointers to one bank for the cycles after it.
+  wire       write_bank    = write_entry[0];
+  wire       read_bank     = read_entry[0];
+  wire       bank_conflict = write_valid & (write_bank == read_bank);
+  wire       read_two      = ~write_valid & (stage_count[7:1] != 7'd0) & room_two;
+  wire       read_one      = ~read_two & (stage_count != 8'd0) & ~bank_conflict & room_one;
+  wire       bank0_write   = write_valid & ~write_bank;
+  wire       bank1_write   = write_valid & write_bank;
+  wire       bank0_read    = read_two | (read_one & ~read_bank);
+  wire       bank1_read    = read_two | (read_one & read_bank);
+  wire [5:0] even_index    = read_entry[6:1] + {5'd0, read_bank};
+  wire [5:0] odd_index     = read_entry[6:1];
+  wire [5:0] bank0_address = bank0_write ? write_entry[6:1] : even_index;
+  wire [5:0] bank1_address = bank1_write ? write_entry[6:1] : odd_index;
+
+  wire [255:0] bank0_lo_data;
+  wire [255:0] bank0_hi_data;
+  wire [255:0] bank1_lo_data;
+  wire [255:0] bank1_hi_data;
+
+  sram_64x256 u_bank0_lo (
+    .clk        (clk),
+    .enable     (bank0_write | bank0_read),
+    .write      (bank0_write),
+    .address    (bank0_address),
+    .write_data (write_data[255:0]),
+    .read_data  (bank0_lo_data)
+  );
+
+  sram_64x256 u_bank0_hi (
+    .clk        (clk),
+    .enable     (bank0_write | bank0_read),
+    .write      (bank0_write),
+    .address    (bank0_address),
+    .write_data (write_data[511:256]),
+    .read_data  (bank0_hi_data)
+  );
+
+  sram_64x256 u_bank1_lo (
+    .clk        (clk),
+    .enable     (bank1_write | bank1_read),
+    .write      (bank1_write),
+    .address    (bank1_address),
+    .write_data (write_data[255:0]),
+    .read_data  (bank1_lo_data)
+  );
+
+  sram_64x256 u_bank1_hi (
+    .clk        (clk),
+    .enable     (bank1_write | bank1_read),
+    .write      (bank1_write),
+    .address    (bank1_address),
+    .write_data (write_data[511:256]),
+    .read_data  (bank1_hi_data)
+  );
+
+  wire [7:0] count_written = stage_count + {7'd0, write_valid};
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      write_entry <= 7'd0;
+      read_entry  <= 7'd0;
+      stage_count <= 8'd0;
+    end else begin
+      write_entry <= write_entry + {6'd0, write_valid};
+      read_entry  <= read_entry + {5'd0, read_two, read_one};
+      stage_count <= count_written - {6'd0, read_two, read_one};
+    end
+  end
+
+  // SIDEBAND FLOPS
+  // The host address and the read's fields stay beside each entry, because the tag may be reused before the beat
+  // leaves. Reset reaches the gated entries through the shared write word.
+  wire [SIDE-1:0]    side_word = reset_n ? {write_addr, write_be_count, write_last, write_peer, write_count}
+                                         : {SIDE{1'b0}};
+  wire [64*SIDE-1:0] even_words;
+  wire [64*SIDE-1:0] odd_words;
+  wire [SIDE-1:0]    even_read;
+  wire [SIDE-1:0]    odd_read;
+
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 128; entry = entry + 1) begin : g_side
+      localparam [6:0] ENTRY_ID = entry;
+
+      wire            side_clk;
+      reg  [SIDE-1:0] side;
+
+      cell_icg u_side_gate (
+        .clk         (clk),
+        .enable      ((write_valid & (write_entry == ENTRY_ID)) | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (side_clk)
+      );
+
+      always @(posedge side_clk) begin
+        side <= side_word;
+      end
+
+      if (entry % 2 == 0) begin : g_even
+        assign even_words[(entry/2)*SIDE +: SIDE] = side;
+      end else begin : g_odd
+        assign odd_words[(entry/2)*SIDE +: SIDE] = side;
+      end
+    end
+  endgenerate
+
+  word_select #(
+    .WIDTH       (SIDE),
+    .COUNT       (64),
+    .SELECT_BITS (6)
+  ) u_even_read (
+    .words  (even_words),
+    .select (even_index),
+    .word   (even_read)
+  );
+
+  word_select #(
+    .WIDTH       (SIDE),
+    .COUNT       (64),
+    .SELECT_BITS (6)
+  ) u_odd_read (
+    .words  (odd_words),
+    .select (odd_index),
+    .word   (odd_read)
+  );
+
+  // STAGING READ
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      landing0  <= 1'b0;
+      landing1  <= 1'b0;
+      even_side <= {SIDE{1'b0}};
+      odd_side  <= {SIDE{1'b0}};
+    end else begin
+      landing0  <= bank0_read;
+      landing1  <= bank1_read;
+      even_side <= even_read;
+      odd_side  <= odd_read;
+    end
+  end
+
+  // READ BUFFER
+  // Beats leave in entry order, so their banks alternate and the two buffer entries are kept one per bank. Every beat
+  // read from a bank is written into that bank's entry in the cycle after the read, and the DMA output register takes
+  // the next beat, straight from the bank when its entry is empty. Two beats are read only into an empty buffer and
+  // one only while at most one entry stays taken, so a beat always finds its entry free.
+  wire            head_valid   = head ? buffer1_valid : buffer0_valid;
+  wire            head_landing = head ? landing1 : landing0;
+  wire [511:0]    head_data    = head ? buffer1_data : buffer0_data;
+  wire [SIDE-1:0] head_side    = head ? buffer1_side : buffer0_side;
+  wire [511:0]    bank_data    = head ? {bank1_hi_data, bank1_lo_data} : {bank0_hi_data, bank0_lo_data};
+  wire [SIDE-1:0] bank_side    = head ? odd_side : even_side;
+  wire            source_valid = head_valid | head_landing;
+  wire [511:0]    source_data  = head_valid ? head_data : bank_data;
+  wire [SIDE-1:0] source_side  = head_valid ? head_side : bank_side;
+
+  wire [57:0]     source_addr     = source_side[78:21];
+  wire [5:0]      source_be_count = source_side[20:15];
+  wire            source_last     = source_side[14];
+  wire [7:0]      source_peer     = source_side[13:6];
+  wire [5:0]      source_count    = source_side[5:0];
+
+  wire [1:0] count_landed = {1'b0, buffer0_valid | landing0} + {1'b0, buffer1_valid | landing1};
+
+  wire buffer0_clk;
+  wire buffer1_clk;
+
+  cell_icg u_buffer0_gate (
+    .clk         (clk),
+    .enable      (landing0 | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (buffer0_clk)
+  );
+
+  cell_icg u_buffer1_gate (
+    .clk         (clk),
+    .enable      (landing1 | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (buffer1_clk)
+  );
+
+  always @(posedge buffer0_clk) begin
+    if (!reset_n) begin
+      buffer0_data <= 512'd0;
+      buffer0_side <= {SIDE{1'b0}};
+    end else begin
+      buffer0_data <= {bank0_hi_data, bank0_lo_data};
+      buffer0_side <= even_side;
+    end
+  end
+
+  always @(posedge buffer1_clk) begin
+    if (!reset_n) begin
+      buffer1_data <= 512'd0;
+      buffer1_side <= {SIDE{1'b0}};
+    end else begin
+      buffer1_data <= {bank1_hi_data, bank1_lo_data};
+      buffer1_side <= odd_side;
+    end
+  end
+
+  // A last beat enters the output register only while at most one of the two update registers will be taken after
+  // this edge, so its update has room when the DMA engine accepts it even if update_ready stays low. Other beats
+  // carry no update and keep moving. dma_ready arrives late from the east pins, so the drain control is worked out
+  // for both of its values and selected last.
+  wire       update_pop        = update_valid & update_ready;
+  wire       update_two        = update_valid & skid_valid;
+  wire       room_stalled      = ~update_two | update_pop;
+  wire       room_pushed       = ~update_two & (~update_valid | update_pop);
+  wire       room_accepted     = (dma_valid & out_last) ? room_pushed : room_stalled;
+  wire       take_stalled      = source_valid & ~dma_valid & (~source_last | room_stalled);
+  wire       take_accepted     = source_valid & (~source_last | room_accepted);
+  wire [1:0] count_stalled     = count_landed - {1'b0, take_stalled};
+  wire [1:0] count_accepted    = count_landed - {1'b0, take_accepted};
+
+  wire       dma_accept        = dma_valid & dma_ready;
+  wire       update_push       = dma_accept & out_last;
+  wire       out_take          = dma_ready ? take_accepted : take_stalled;
+  wire [1:0] buffer_count_next = dma_ready ? count_accepted : count_stalled;
+
+  assign room_one = ~buffer_count_next[1];
+  assign room_two = buffer_count_next == 2'd0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      buffer0_valid <= 1'b0;
+      buffer1_valid <= 1'b0;
+      head          <= 1'b0;
+    end else begin
+      buffer0_valid <= (buffer0_valid | landing0) & ~(out_take & ~head);
+      buffer1_valid <= (buffer1_valid | landing1) & ~(out_take & head);
+      head          <= head ^ out_take;
+    end
+  end
+
+  // DMA OUTPUT REGISTER
+  wire [63:0] source_be     = (source_be_count == 6'd0) ? {64{1'b1}} : ~({64{1'b1}} << source_be_count);
+  wire [12:0] source_length = (source_be_count == 6'd0) ? {source_count + 7'd1, 6'd0}
+                                                        : {1'b0, source_count, source_be_count};
+
+  wire out_clk;
+
+  cell_icg u_out_gate (
+    .clk         (clk),
+    .enable      (out_take | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always @(posedge out_clk) begin
+    if (!reset_n) begin
+      dma_data   <= 512'd0;
+      dma_be     <= 64'd0;
+      out_addr   <= 58'd0;
+      out_last   <= 1'b0;
+      out_peer   <= 8'd0;
+      out_length <= 13'd0;
+    end else begin
+      dma_data   <= source_data;
+      dma_be     <= source_be;
+      out_addr   <= source_addr;
+      out_last   <= source_last;
+      out_peer   <= source_peer;
+      out_length <= source_length;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      dma_valid <= 1'b0;
+    end else begin
+      dma_valid <= out_take | (dma_valid & ~dma_ready);
+    end
+  end
+
+  assign dma_addr = {out_addr, 6'd0};
+
+  // BYTE-COUNT UPDATE
+  // The output register holds the older update and the skid register the newer one.
+  wire main_load = ~update_valid | update_pop;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      update_valid  <= 1'b0;
+      update_peer   <= 8'd0;
+      update_length <= 13'd0;
+      skid_valid    <= 1'b0;
+      skid_peer     <= 8'd0;
+      skid_length   <= 13'd0;
+    end else if (main_load) begin
+      update_valid  <= skid_valid | update_push;
+      update_peer   <= skid_valid ? skid_peer : out_peer;
+      update_length <= skid_valid ? skid_length : out_length;
+      skid_valid    <= skid_valid & update_push;
+      skid_peer     <= out_peer;
+      skid_length   <= out_length;
+    end else if (update_push) begin
+      skid_valid    <= 1'b1;
+      skid_peer     <= out_peer;
+      skid_length   <= out_length;
+    end
+  end
+
+  // EMPTY
+  // Taken from this cycle's flops, so it trails the drain by a cycle. A beat being written counts as held, because it
+  // reaches stage_count only after this edge.
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      stage_empty <= 1'b1;
+    end else begin
+      stage_empty <= ~write_valid & (stage_count == 8'd0) & ~landing0 & ~landing1 & ~buffer0_valid & ~buffer1_valid
+                     & ~dma_valid & ~update_valid & ~skid_valid;
+    end
+  end
+
+  assign response_empty = pipe_empty & stage_empty;
+
+endmodule
