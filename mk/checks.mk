@@ -1,0 +1,137 @@
+SIGNOFF_CONFIG := signoff/a2a_pull.toml
+PLACED_DB := $(FLOW_BUILD)/5_scan.odb
+CHECK_BUILD := $(FLOW_BUILD)/checks
+CHECK_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+
+FLOORPLAN_DB ?= $(PLACED_DB)
+SCAN_CHAINS ?= $(FLOW_BUILD)/reports/scan_chains.tsv
+SLVT_INPUT ?= $(PLACED_DB)
+
+export FLOORPLAN_DB SCAN_CHAINS
+
+.PHONY: ci ci-bench ci-flow ci-early ci-floorplan check-flow-logs check-floorplan check-floorplan-fault \
+  check-slvt check-slvt-fault power-sources
+
+# CI
+# Every step runs, so that one failure does not hide the next.
+CI_STEPS := ci-bench ci-flow ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+
+ci-flow:
+	$(MAKE) --no-print-directory place-global
+	$(MAKE) --no-print-directory check-flow-logs
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(THREADS)
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-fault
+
+# FLOW LOGS
+# The tools' own messages for an unconstrained endpoint or unclocked register (check_setup), a
+# constraint whose object is not found, a placement check that fails, and a supply pin or grid
+# node left unconnected (global_connect, check_power_grid).
+FLOW_LOG_STAGES := 2_floorplan 3_pdn 4_gplace 5_scan
+FLOW_LOG_FAULTS := unconstrained endpoint|unclocked register|\[WARNING STA-[0-9]+\] .* not found\.|no valid objects specified|\[(WARNING|ERROR) DPL-[0-9]+\]|[Uu]nconnected|\[(WARNING|ERROR) PSM-[0-9]+\]|\[ERROR
+
+check-flow-logs:
+	@status=0; \
+	for stage in $(FLOW_LOG_STAGES); do \
+	  log=$(FLOW_BUILD)/logs/$$stage.log; \
+	  if [ ! -s $$log ]; then \
+	    echo "check-flow-logs: $$log is missing"; status=1; continue; \
+	  fi; \
+	  if grep -E '$(FLOW_LOG_FAULTS)' $$log > $(FLOW_BUILD)/logs/$$stage.faults; then \
+	    echo "check-flow-logs: $$stage reports $$(wc -l < $(FLOW_BUILD)/logs/$$stage.faults) faults:"; \
+	    head -n 10 $(FLOW_BUILD)/logs/$$stage.faults; status=1; \
+	  else \
+	    echo "check-flow-logs: $$stage clean"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan:
+	$(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# Two fault cases, each of which must fail its item: the base macro turned to R90 in a copy of the
+# placed database (macro_orientation), and a reg_clk flop moved onto the always-on clk chain in a
+# copy of the chain report (chain_structure). A case may fail other items too.
+check-floorplan-fault:
+	@mkdir -p $(CHECK_BUILD)
+	FAULT_DB=$(CHECK_BUILD)/macro_turned.odb $(CHECK_OPENROAD) tests/cases/macro_turned.tcl
+	@if FLOORPLAN_DB=$(CHECK_BUILD)/macro_turned.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(CHECK_BUILD)/macro_turned.log 2>&1; then \
+	  echo "check-floorplan-fault: the turned macro passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECK_BUILD)/macro_turned.log || true
+	@grep -q '^FAIL  macro_orientation .*u_base_table' $(CHECK_BUILD)/macro_turned.log || \
+	  { echo "check-floorplan-fault: expected macro_orientation to fail"; tail -n 5 $(CHECK_BUILD)/macro_turned.log; exit 1; }
+	FAULT_CHAINS=$(CHECK_BUILD)/chain_crossing.tsv $(CHECK_OPENROAD) tests/cases/chain_crossing.tcl
+	@if SCAN_CHAINS=$(CHECK_BUILD)/chain_crossing.tsv $(CHECK_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(CHECK_BUILD)/chain_crossing.log 2>&1; then \
+	  echo "check-floorplan-fault: the chain that crosses a clock passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECK_BUILD)/chain_crossing.log || true
+	@grep -q '^FAIL  chain_structure .*clocked from reg_clk' $(CHECK_BUILD)/chain_crossing.log || \
+	  { echo "check-floorplan-fault: expected chain_structure to fail"; tail -n 5 $(CHECK_BUILD)/chain_crossing.log; exit 1; }
+	@echo "check-floorplan-fault: both cases fail as expected"
+
+# SLVT SHARE
+check-slvt:
+	SLVT_INPUT=$(SLVT_INPUT) $(CHECK_OPENROAD) scripts/slvt_share.tcl
+
+check-slvt-fault:
+	@mkdir -p $(CHECK_BUILD)
+	@if SLVT_INPUT=tests/cases/slvt_heavy.v SLVT_TOP=slvt_heavy $(CHECK_OPENROAD) scripts/slvt_share.tcl \
+	    > $(CHECK_BUILD)/slvt_heavy.log 2>&1; then \
+	  echo "check-slvt-fault: the SLVT-heavy netlist passed"; exit 1; \
+	fi
+	@grep -q '^slvt_share: FAIL' $(CHECK_BUILD)/slvt_heavy.log || \
+	  { echo "check-slvt-fault: expected an SLVT share failure"; tail -n 5 $(CHECK_BUILD)/slvt_heavy.log; exit 1; }
+	@grep '^slvt_share:' $(CHECK_BUILD)/slvt_heavy.log
+
+# POWER SOURCES
+# The feed points of the flow's bump report go into the [power] table of the sign-off configuration,
+# between its two BUMP FEED POINTS comments, as sources.NET lists of M9 points.
+BUMP_REPORT := $(FLOW_BUILD)/reports/bumps.tsv
+
+power-sources:
+	@test -s $(BUMP_REPORT) || { echo "power-sources: $(BUMP_REPORT) is missing"; exit 1; }
+	@grep -q '^# BUMP FEED POINTS$$' $(SIGNOFF_CONFIG) && grep -q '^# END OF BUMP FEED POINTS$$' $(SIGNOFF_CONFIG) || \
+	  { echo "power-sources: $(SIGNOFF_CONFIG) lacks the BUMP FEED POINTS comments"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)
+	@awk -F '\t' ' \
+	  NR == 1 { if ($$0 != "bump\tnet\tx_um\ty_um") { bad = "header " $$0; exit } next } \
+	  NF != 4 || $$3 !~ /^[0-9.]+$$/ || $$4 !~ /^[0-9.]+$$/ { bad = "line " NR ": " $$0; exit } \
+	  !($$2 in points) { nets[++count] = $$2 } \
+	  { points[$$2] = points[$$2] sprintf("  [\"M9\", %s, %s],\n", $$3, $$4) } \
+	  END { \
+	    if (bad != "" || count == 0) { print "power-sources: not read: " (bad != "" ? bad : "no points") > "/dev/stderr"; exit 1 } \
+	    for (i = 1; i <= count; i++) printf "sources.%s = [\n%s]\n", nets[i], points[nets[i]] \
+	  }' $(BUMP_REPORT) > $(CHECK_BUILD)/power_sources.toml
+	@awk -v block=$(CHECK_BUILD)/power_sources.toml ' \
+	  /^# END OF BUMP FEED POINTS$$/ { while ((getline line < block) > 0) print line; skip = 0 } \
+	  skip && !/^#/ { next } \
+	  { print } \
+	  /^# BUMP FEED POINTS$$/ { skip = 1 }' $(SIGNOFF_CONFIG) > $(CHECK_BUILD)/signoff.toml
+	@signoff validate $(CHECK_BUILD)/signoff.toml
+	@cp $(CHECK_BUILD)/signoff.toml $(SIGNOFF_CONFIG)
+	@echo "power-sources: $$(grep -c '"M9"' $(CHECK_BUILD)/power_sources.toml) feed points written to $(SIGNOFF_CONFIG)"
