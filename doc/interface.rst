@@ -8,7 +8,8 @@ writes every 64-byte response beat to the DMA engine at its host address. When a
 the DMA engine, the engine posts a 32-bit completion for that peer.
 
 This document gives everything that is seen at the ports and registers. The figures a testbench needs are stated once,
-here. ``TAGS`` is the tag window, 256 in this implementation (128 to 384 in steps of 128 are legal builds).
+here. ``TAGS`` is the tag window, 128 in this implementation (128 to 384 in steps of 128 are legal builds), and ``ID``
+gives it.
 
 Ports
 -----
@@ -237,8 +238,7 @@ in ten, beats are placed at the rate offered.
 
 After a reset of the engine (``rst_n``, or a power-up), responses to reads issued before it may still arrive. They are
 dropped as beats of tags not in use. No tag is claimed until ``QUIET_TIME`` consecutive cycles have passed in which
-``rsp_ready`` was high and no beat was accepted. The reset value, 16,384 cycles (18.2 us), covers the 18 us round trip
-of a full window.
+``rsp_ready`` was high and no beat was accepted. The reset value, 16,384 cycles (18.2 us), covers an 18 us round trip.
 
 Register port
 -------------
@@ -303,7 +303,7 @@ Addresses are byte addresses of 32-bit registers. Reserved bits read 0 and ignor
      - ``ID``
      - RO
      - ``-``
-     - 0xA2A0_0100
+     - 0xA2A0_0080
      - [31:16] 0xA2A0, [15:0] ``TAGS``
    * - 0x0004
      - ``STATUS``

@@ -126,10 +126,13 @@ data after a cycle without an enable, so the RTL captures read data in the cycle
 Main sizes
 ----------
 
-- Tag window. At one 64-byte beat per cycle the engine places 57.6 GB/s. 256 reads of 4 KiB are 1 MiB, which covers
-  1 MiB / 57.6 GB/s = 18.2 us of round trip, above the 18 us required. ``TAGS`` is 256.
-- Credits. A full window holds 256 x 64 = 16,384 beats of receive buffer, so the 16-bit counter has room for the
-  largest pool the engine can use.
+- Tag window. At one 64-byte beat per cycle the engine places 57.6 GB/s, so each 128 tags of 4 KiB (512 KiB) cover
+  9.1 us of round trip at full rate, and 256 tags the 18.2 us of the plan. The first synthesis at full size gave
+  90,416 logic cells at ``TAGS`` = 256 and 81,302 at 128, both well above the planned 50,000 instances, so ``TAGS`` is
+  128, the legal size nearest the plan (run record "First synthesis and the tag window"). At 128 the engine keeps
+  full rate up to a 9.1 us round trip, and above that its rate falls as 9.1 us over the round trip.
+- Credits. A full window of 128 reads holds 8,192 beats of receive buffer, and 384 tags 24,576, so the 16-bit counter
+  has room for the largest pool any legal build can use.
 - Quiet time. The reset value of ``QUIET_TIME`` is 16,384 cycles, 18.2 us at 1111.1 ps. The count runs only while
   ``rsp_ready`` is open and restarts on every beat accepted before claims are allowed, so a held-back window that drains
   after a power-up (16,384 beats, 18.2 us) cannot outlast it.
@@ -139,3 +142,128 @@ Main sizes
   cycle 3, the claim is at cycle 4 and ``req_valid`` shows the tag at cycle 5. The limit is 9 cycles.
 - Resets. Each reset must be low for 4 ``reg_clk`` cycles (20 ns, 18 ``clk`` cycles) with both clocks running. The
   reset synchronizers assert at once and release on their second edge.
+
+Response path
+-------------
+
+One beat moves through the response path per cycle. R0 takes the beat at the west edge. R1 reads the tag's beat
+count, last-beat index and peer from the per-tag flops and starts the tag macro read, with a bypass from R2 for
+back-to-back beats of one tag. R2 forms the host address (destination plus 64 times the beat count) and the byte
+enables, writes the count back and, on the last beat, frees the tag and lowers the peer's in-flight count. R3 writes
+the beat into staging.
+
+- Staging holds 128 entries of 512 bits in two banks. Even entries go to bank 0 and odd entries to bank 1, so one bank
+  is written while the other is read. When a stall brings a write and a read to one bank, the write wins. Each entry
+  carries its host address, byte-enable count, beat index, last flag and peer in flops beside it, since the tag can
+  be reused before the beat leaves. The length of a read is formed again at the DMA output register.
+- ``rsp_ready`` is a register and R0 to R2 never stall, so no skid buffer is needed. It stays high only while five
+  staging entries are free: one each for the beats in R0, R1 and R2, one for the beat taken in this cycle and one for
+  the beat that the registered ready still admits. A long ``dma_ready`` stall then fills staging to exactly 128.
+- The drain reads staging into a two-entry buffer, one entry per bank, ahead of the DMA output register. In a cycle
+  without a staging write both banks may be read, which keeps placement at the offered rate after bank conflicts.
+- A beat is taken at cycle 0, frees its tag and reports its read's end at cycle 2, is written into staging at cycle 3
+  and shows ``dma_valid`` at cycle 6 when nothing is queued.
+- The DMA acceptance of a last beat becomes a byte-count update one cycle later. Two update registers hold these, and a
+  last beat waits only while both are full, so the drain keeps one beat per cycle through 64-beat reads.
+
+Issue path
+----------
+
+The scheduler registers the eligible vector and searches it in the next cycle, so each 256-way search has a cycle of
+its own. The hand-over in flight is folded into the eligible vector, which lets a single peer be handed over every two
+cycles. The cursor captures the three cursor words and the base, computes the read, and writes the cursor back in the
+next cycle that the macros are free. A read of a peer whose write-back is pending takes the forwarded value. A register
+post holds the scheduler until the cursor grants it the macros. Cursor macro 2 (queue pair and posted length) is never
+written back, so the byte-count unit reads the posted length from it in any cycle without a hand-over read or a post.
+
+The claim cycle pulses ``tag_claim`` when a tag is ready, the credit counter holds the read's beats and the
+descriptor output register is free. It writes the per-tag flops and the tag macro, and loads the descriptor register.
+``credit_take`` follows one cycle later, in the first cycle that ``req_valid`` offers the descriptor, which is the
+cycle the always-on credit unit starts to hold those credits.
+
+Byte counts and completions
+---------------------------
+
+Each update adds a read's length to its peer's bytes placed, which takes a read and a write of the single-port
+256x32 macro, so updates leave at most one per two cycles. An arrival register feeds a queue of four entries in which
+one peer has at most one entry, so updates of a waiting peer merge. Eight back-to-back read ends of different peers
+fill it before ``update_ready`` falls, and a full queue only holds the drain. Completions enter a four-entry FIFO.
+Both raise ``hold_responses`` at three entries, because the hold is registered here and again in the response path,
+and at most one more entry fills in those two cycles. An update starts only while the FIFO has a place for its
+completion. A per-peer flag, set at each post and cleared by the engine reset, makes ``BYTES[p]`` of a peer not posted
+since the reset read 0, since the macro itself is not cleared.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the middle of the south edge and feeds the always-on logic directly. The root clock gate in the south
+arm gates the whole engine tree. Its registered enable is high during the engine reset release, while the clamps
+open, while the engine reports busy, while a register access to the engine is pending, and through a drain. Busy
+covers the quiet time, active peers, tags in use, a prepared or waiting descriptor, and anything in the response path,
+staging or the completion path. ``rsp_valid`` is no enable term (review row B3), and ``rsp_ready`` at the pin is the
+engine's ready AND the registered enable, so no beat is taken while the engine clock is stopped. Local clock gates
+on the per-tag and per-peer banks and on the staging sideband include the reset in their enables.
+
+Each reset passes a synchronizer that asserts at once and releases on its second edge. On ``clk``, a second
+synchronizer stage aligns the release of each reset before it reaches the clamp, engine-reset and routing flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect, from the RTL bench runs of the always-on units
+   * - ``rst_n`` falls
+     - clamps close at once (``rst_n`` resets the DMA engine too), engine outputs 0
+   * - ``rst_n`` rises
+     - credits counted from the third ``clk`` edge, ``clk`` side out of reset at the fourth, ``CLK_UP`` at the fifth;
+       the engine reset releases 16 cycles later and the clamps open 16 cycles after that
+   * - ``reg_rst_n`` falls
+     - clamps close and the engine reset asserts at the third ``clk`` edge (at most 3.3 ns); ``pwr_req`` falls at most
+       17.5 ns after ``reg_rst_n``
+   * - ``reg_rst_n`` rises
+     - a request held through the reset is taken at the third ``reg_clk`` edge
+
+The design needs ``rst_n`` low for at least 2 ``reg_clk`` cycles, so that the clear of the request toggle on
+``reg_clk`` reaches the ``clk`` half before that half leaves reset, and ``reg_rst_n`` low for one ``reg_clk`` edge. The
+specification asks for 4 ``reg_clk`` cycles (20 ns, 18 ``clk`` edges) of each, which leaves a factor of two.
+
+The engine reset is held 16 ``clk`` cycles after its last request. That is longer than the two ``reg_clk`` periods of
+the acknowledge synchronizer, so an acknowledge seen on ``reg_clk`` means that the reset, and with it the clamps, still
+hold. ``pwr_req`` falls only when the clamps are closed and that acknowledge is high, during the reset or after it.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Into
+     - Instance
+     - From
+     - Scheme
+   * - reg_clk
+     - ``u_reg_port.u_reg_reset_sync``, ``u_reg_cdc.u_clk_reset_sync``
+     - ``reg_rst_n``, ``rst_n``
+     - reset synchronizer
+   * - reg_clk
+     - ``u_reg_port.u_clk_up_sync``, ``u_pwr_seq.u_pwr_ok_sync``, ``u_pwr_seq.u_clamp_sync``,
+       ``u_pwr_seq.u_reset_ack_sync``, ``u_pwr_seq.u_drained_ack_sync``, ``u_reg_cdc.u_ack_sync``
+     - ``clk_up``, ``pwr_ok``, clamp state, reset and drain acknowledges, acknowledge toggle
+     - two-stage synchronizer
+   * - clk
+     - ``u_aon_ctrl.u_clk_reset_sync``, ``u_aon_ctrl.u_reg_reset_sync``
+     - ``rst_n``, ``reg_rst_n``
+     - reset synchronizer, then a two-stage alignment stage
+   * - clk
+     - ``u_aon_ctrl.u_isolate_sync``, ``u_aon_ctrl.u_reset_request_sync``, ``u_aon_ctrl.u_stop_sync``,
+       ``u_reg_cdc.u_request_sync``
+     - sequencer requests, request toggle
+     - two-stage synchronizer
+   * - clk
+     - ``u_reg_cdc`` access registers
+     - request address, write flag and data
+     - held data, enabled from the request synchronizer
+   * - reg_clk
+     - ``u_reg_port`` read data
+     - ``u_aon_ctrl`` read data
+     - held data, enabled from the acknowledge synchronizer

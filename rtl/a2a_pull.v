@@ -1,6 +1,6 @@
 // All-to-all pull engine: the switched engine and its always-on register port, sequencer, clamps and tables.
 module a2a_pull #(
-  parameter TAGS = 256
+  parameter TAGS = 128
 ) (
   input  wire         clk,
   input  wire         rst_n,

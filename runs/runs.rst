@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow. Figures are from that run's own reports. WNS and TNS are setup slack at the slow
+corner in ``func`` mode, hold the worst hold slack at the fast corner, overflow the global-route overflow, and area the
+standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-256
+     - ``2cca743``
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 14,603.6
+     - First synthesis and the tag window
+   * - synth-128
+     - ``2cca743``
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 13,132.3
+     - First synthesis and the tag window
