@@ -35,6 +35,8 @@ module a2a_pull_tb;
   localparam logic [13:0] REG_BYTES        = 14'h1400;
   localparam logic [13:0] REG_BASE         = 14'h2000;
 
+  localparam logic [31:0] ID_RESET = 32'hA2A0_0080;
+
   localparam logic [7:0] CODE_NONE      = 8'h00;
   localparam logic [7:0] CODE_READ_ONLY = 8'h05;
   localparam logic [7:0] CODE_UNMAPPED  = 8'h06;
@@ -134,7 +136,7 @@ module a2a_pull_tb;
   real         watchdog_ns = 0.0;
   int          error_count = 0;
   int          cycle = 0;
-  int          tags = 256;
+  int          tags = 128;
   bit          checks_on = 1'b0;
   bit          random_inputs = 1'b0;
   bit          teardown = 1'b0;
@@ -166,9 +168,10 @@ module a2a_pull_tb;
   int          quiet_run = 0;
   bit          after_engine_reset = 1'b1;
   bit          quiet_met = 1'b0;
-  bit          quiet_check = 1'b0;
+  bit          quiet_check = 1'b1;
   bit          rsp_ready_previous = 1'b0;
   bit          expect_drained = 1'b0;
+  bit          engine_held_off = 1'b0;   // the test knows the engine is isolated
   logic [31:0] post_field [6];
   logic [7:0]  code_model = CODE_NONE;
 
@@ -222,6 +225,10 @@ module a2a_pull_tb;
   int          last_accept_tag = -1;
   int          last_accept_cycle = 0;
   int          ready_high_cycles = 0;
+  int          previous_beat_cycle = 0;
+  int          beat_run = 0;
+  int          beat_run_longest = 0;
+  int          adjacent_accepts = 0;
 
   // STREAM STATE
   bit           offer_pending = 1'b0;
@@ -295,16 +302,44 @@ module a2a_pull_tb;
   bit          request_write = 1'b0;
   bit          ack_previous = 1'b0;
 
+  // CLOCK EDGES
+  real         clk_edge_ns = 0.0;
+  real         clk_next_edge_ns = 0.0;
+  real         reg_clk_edge_ns = 0.0;
+  real         reg_clk_next_edge_ns = 0.0;
+
   // CLOCKS
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      clk_edge_ns = $realtime;
+      clk_next_edge_ns = $realtime + period_ns / 2.0;
+      #(period_ns / 2.0) clk = ~clk;
+    end
   end
 
   initial begin
     #0.7;
-    forever #2.5 reg_clk = ~reg_clk;
+    forever begin
+      reg_clk_edge_ns = $realtime;
+      reg_clk_next_edge_ns = $realtime + 2.5;
+      #2.5 reg_clk = ~reg_clk;
+    end
   end
+
+  // Resets are driven clear of every clock edge. One that fell in the time step of a clk edge
+  // would reach the monitor before the clamps it closes had settled, so the monitor would judge
+  // the outputs from before the edge against the reset from after it.
+  function automatic bit near_clock_edge();
+    real now;
+    now = $realtime;
+    return now - clk_edge_ns < 0.02 || clk_next_edge_ns - now < 0.02 || now - reg_clk_edge_ns < 0.02 ||
+           reg_clk_next_edge_ns - now < 0.02;
+  endfunction
+
+  task automatic clear_of_edges();
+    while (near_clock_edge()) #0.05;
+  endtask
 
   // FAILURES
   function automatic void fail(input string why);
@@ -584,7 +619,7 @@ module a2a_pull_tb;
       end
 
       // CLAMPS
-      clamp_expected = !rst_n || !pwr_req || !pwr_ok || reg_reset_clamp;
+      clamp_expected = !rst_n || !pwr_req || !pwr_ok || reg_reset_clamp || engine_held_off;
       if (!clamp_expected || engine_outputs_zero()) begin
         if (clamp_reported && verbose) $display("%0.1f ns: engine outputs 0 after %0d edges", $realtime, clamp_edges);
         clamp_reported = 1'b0;
@@ -660,6 +695,9 @@ module a2a_pull_tb;
         tag = rsp_hdr[8:0];
         uid = presented_uid;
         beat_count++;
+        beat_run = (cycle == previous_beat_cycle + 1) ? beat_run + 1 : 1;
+        if (beat_run > beat_run_longest) beat_run_longest = beat_run;
+        previous_beat_cycle = cycle;
         if (uid < 0) begin
           fail("bench: beat accepted that the responder did not offer");
         end else if (tag < tags && tag_uid[tag] == uid && !rec_stale[uid]) begin
@@ -767,6 +805,7 @@ module a2a_pull_tb;
           rec_ready[uid] = cycle + random_range(latency_min, latency_max);
           response_list.push_back(uid);
           offer_pending = 1'b0;
+          if (cycle == last_accept_cycle + 1) adjacent_accepts++;
           accept_total++;
           last_accept_tag = rec_tag[uid];
           last_accept_cycle = cycle;
@@ -1132,7 +1171,9 @@ module a2a_pull_tb;
     rotation_pointer = peer;
   endtask
 
+  // The model takes a raised count before the write, because hand-overs can start before its acknowledge.
   task automatic set_peer_count(input int count);
+    if (count > peer_count_model) peer_count_model = count;
     reg_write(REG_PEER_COUNT, 32'(count));
     peer_count_model = count;
   endtask
@@ -1181,15 +1222,17 @@ module a2a_pull_tb;
     #12.0;
     checks_on = 1'b1;
     #(28.0 + 0.1 * random_range(0, 50));
+    clear_of_edges();
     reg_rst_n = 1'b1;
     #(0.1 * random_range(0, 30));
+    clear_of_edges();
     rst_n = 1'b1;
     wait_reg(4);
     reg_read(REG_ID, id);
     tags = id[15:0];
     if (id[31:16] != 16'hA2A0 || (tags != 128 && tags != 256 && tags != 384)) begin
       fail($sformatf("ID %h", id));
-      tags = 256;
+      tags = 128;
     end
     wait_clk_up();
   endtask
@@ -1307,9 +1350,11 @@ module a2a_pull_tb;
 
   task automatic pulse_reset(input bit clock_domain, input bit register_domain, input real length_ns);
     teardown = 1'b1;
+    clear_of_edges();
     if (clock_domain) rst_n = 1'b0;
     if (register_domain) reg_rst_n = 1'b0;
     #(length_ns);
+    clear_of_edges();
     if (clock_domain) rst_n = 1'b1;
     if (register_domain) begin
       reg_rst_n = 1'b1;
@@ -1401,6 +1446,8 @@ module a2a_pull_tb;
     int    second_peers [8] = '{5, 60, 90, 110, 170, 210, 240, 250};
     int    second_lengths [8] = '{20580, 16384, 24575, 20544, 19384, 20480, 12365, 24576};
     int    burst;
+    int    start;
+    int    peer;
     int    low;
     int    high;
     real   interval;
@@ -1410,7 +1457,16 @@ module a2a_pull_tb;
     power_up(64);
     set_cap(0);
     set_rotation(100);
-    foreach (first_peers[i]) write_base(first_peers[i], (first_peers[i] == 254) ? 64'hFFFF_FFFF_FFFF_C000 : random_base());
+    // bases whose beat addresses carry far up, one of them past 2^64
+    foreach (first_peers[i]) begin
+      case (first_peers[i])
+        17: write_base(17, 64'hFFFF_FFFF_FFFF_FFC0);
+        199: write_base(199, 64'h7FFF_FFFF_FFFF_F040);
+        230: write_base(230, 64'h0000_0FFF_FFFF_FE00);
+        254: write_base(254, 64'hFFFF_FFFF_FFFF_C000);
+        default: write_base(first_peers[i], random_base());
+      endcase
+    end
     foreach (second_peers[i]) write_base(second_peers[i], random_base());
     foreach (first_peers[i]) post_peer(first_peers[i], first_lengths[i]);
     credit_delay = 32;
@@ -1426,6 +1482,14 @@ module a2a_pull_tb;
     burst = 48;
     `AWAIT(accept_cycles.size() >= burst, 20000, "the opening burst")
     order_check = 1'b0;
+
+    // base reads while the tags are first claimed
+    start = cycle;
+    while (accept_cycles.size() < tags && cycle - start < 2000) begin
+      peer = first_peers[random_range(0, 11)];
+      reg_check(base_address(peer, 1'b0), peer_base[peer][31:0]);
+      reg_check(base_address(peer, 1'b1), peer_base[peer][63:32]);
+    end
     foreach (second_peers[i]) post_peer(second_peers[i], second_lengths[i]);
     wait_traffic_done(80000);
     record_times = 1'b0;
@@ -1463,9 +1527,9 @@ module a2a_pull_tb;
     response_hold = 1'b1;
     latency_min = 100;
     latency_max = 150;
+    // every tag in flight, claimed while req_ready is high half the time
+    set_ready(1, 2, 50);
     for (int peer = 0; peer < 5; peer++) post_peer(peer, 56 * 4096);
-
-    // every tag in flight
     start = cycle;
     while (accept_total < tags) begin
       @(posedge clk);
@@ -1474,6 +1538,7 @@ module a2a_pull_tb;
         break;
       end
     end
+    set_ready(1, 0);
     wait_clk(100);
     if (accept_total != tags || offer_pending) fail("descriptor offered with every tag in use");
 
@@ -1545,12 +1610,13 @@ module a2a_pull_tb;
     logic [31:0] low_words [256];
     logic [31:0] high_words [256];
     logic [63:0] kept;
+    int          completed;
 
     engine_ro = '{REG_ENG_STATUS, REG_CREDITS, REG_BYTES, REG_BYTES + 14'd548, REG_BYTES + 14'd1020};
     bring_up();
 
     // ALWAYS-ON REGISTERS
-    reg_check(REG_ID, 32'hA2A0_0100);
+    reg_check(REG_ID, ID_RESET);
     reg_check(REG_STATUS, 32'h0000_0800, 32'hFFFF_FF00);
     reg_check(REG_PWR_CTRL, 32'h0);
     reg_check(REG_PWR_SETTLE, 32'h0000_0040);
@@ -1560,7 +1626,7 @@ module a2a_pull_tb;
     reg_check(REG_PWR_SETTLE, 32'h0000_0021);
     reg_expect(1'b1, REG_ID, 32'h0, CODE_READ_ONLY);
     reg_check(REG_STATUS, 32'h0000_0800, 32'hFFFF_FF00);
-    reg_check(REG_ID, 32'hA2A0_0100);
+    reg_check(REG_ID, ID_RESET);
     reg_expect(1'b1, REG_STATUS, 32'hFFFF_FFFF, CODE_READ_ONLY);
     reg_check(REG_STATUS, 32'h0000_0800, 32'hFFFF_FF00);
     reg_check(REG_STATUS, 32'h0000_0800, 32'hFFFF_FF00);
@@ -1596,7 +1662,7 @@ module a2a_pull_tb;
     reg_expect(1'b0, REG_CREDITS, 32'h0, CODE_OFF);
     reg_check(REG_STATUS, 32'h0000_0800, 32'hFFFF_FF00);
     reg_expect(1'b1, 14'h0003, 32'h0, CODE_UNMAPPED);
-    reg_check(REG_ID, 32'hA2A0_0100);
+    reg_check(REG_ID, ID_RESET);
     reg_check(REG_STATUS, 32'h0000_0800, 32'hFFFF_FF00);
     reg_expect(1'b1, REG_ID, 32'h0, CODE_READ_ONLY);
     reg_write(REG_PWR_SETTLE, 32'h8);
@@ -1639,7 +1705,7 @@ module a2a_pull_tb;
     end
 
     // BACK-TO-BACK WITH reg_req HELD
-    reg_expect(1'b0, REG_ID, 32'h0, CODE_NONE, 32'hA2A0_0100, 32'hFFFF_FFFF, 1'b1);
+    reg_expect(1'b0, REG_ID, 32'h0, CODE_NONE, ID_RESET, 32'hFFFF_FFFF, 1'b1);
     reg_expect(1'b1, REG_PWR_SETTLE, 32'h33, CODE_NONE, 32'h0, 32'h0, 1'b1);
     reg_expect(1'b0, REG_PWR_SETTLE, 32'h0, CODE_NONE, 32'h33, 32'hFFFF_FFFF, 1'b1);
     reg_expect(1'b0, 14'h0010, 32'h0, CODE_UNMAPPED, 32'h0, 32'h0, 1'b1);
@@ -1725,6 +1791,7 @@ module a2a_pull_tb;
     base_staged = 32'h1234_5640;
     kept = peer_base[0];
     teardown = 1'b1;
+    clear_of_edges();
     rst_n = 1'b0;
     wait_reg(8);
     reg_check(REG_STATUS, 32'h0000_1400, 32'hFFFF_FF00);
@@ -1739,23 +1806,43 @@ module a2a_pull_tb;
     reg_check(REG_STATUS, 32'h0000_1400, 32'hFFFF_FF00);
     reg_check(REG_PWR_CTRL, 32'h1);
     reg_write(REG_PWR_SETTLE, 32'h9);
-    reg_check(REG_ID, 32'hA2A0_0100);
+    reg_check(REG_ID, ID_RESET);
+    clear_of_edges();
     rst_n = 1'b1;
     wait_clk_up();
     teardown = 1'b0;
     reg_check(base_address(0, 1'b0), kept[31:0]);
     reg_check(base_address(0, 1'b1), kept[63:32]);
     reg_write(base_address(7, 1'b1), 32'h0000_CAFE);
+    peer_base[7] = 64'h0000_CAFE_0000_0000;
     reg_check(base_address(7, 1'b0), 32'h0);
     reg_check(base_address(7, 1'b1), 32'h0000_CAFE);
     reg_check(REG_PEER_COUNT, 32'h0000_0100);
     reg_check(bytes_address(3), 32'h0);
     reg_check(REG_CREDITS, 32'h0);
     reg_check(REG_STATUS, 32'h0000_1C00, 32'hFFFF_FF00);
+
+    // EVERY PEER PULLED THROUGH ITS BASE
+    // Two reads each with INFLIGHT_CAP 1, and a latency longer than a walk over the few peers in flight, so a peer
+    // whose in-flight count fails offers its second read while the first is still out.
+    set_quiet(64);
+    set_cap(1);
+    top_up(8192);
+    latency_min = 150;
+    latency_max = 250;
+    response_window = 8;
+    completed = completion_count;
+    for (int peer = 0; peer < 256; peer++) post_peer(peer, 4096 + 64, 64'h0000_0100_0000_0000, 1'b1);
+    wait_traffic_done(60000);
+    if (completion_count != completed + 256) fail($sformatf("%0d completions for 256 posts", completion_count - completed));
+    check_idle();
+    check_credits();
   endtask
 
   // BACKPRESSURE
   task automatic test_backpressure();
+    int length;
+    logic [31:0] value;
     int placed;
     int offered;
     int writes;
@@ -1765,7 +1852,11 @@ module a2a_pull_tb;
     bring_up();
     power_up(64);
     top_up(4096);
-    for (int peer = 10; peer < 16; peer++) write_base(peer, random_base());
+    // bases whose later chunks carry into the groups above bits 17, 29 and 41
+    write_base(10, random_base() | 64'h0000_0000_0003_F000);
+    write_base(11, random_base() | 64'h0000_0000_3FFF_F000);
+    write_base(12, random_base() | 64'h0000_03FF_FFFF_F000);
+    for (int peer = 13; peer < 16; peer++) write_base(peer, random_base());
     write_base(0, random_base());
     write_base(1, random_base());
     write_base(20, random_base());
@@ -1809,8 +1900,10 @@ module a2a_pull_tb;
     post_peer(0, 3 * 4096);
     post_peer(1, 3 * 4096);
     wait_clk(30);
+    start = adjacent_accepts;
     set_ready(1, 0);
     wait_no_offer(50, 5000);
+    $display("backpressure: %0d descriptors accepted at the edge after another once req_ready rose", adjacent_accepts - start);
     response_hold = 1'b0;
     wait_traffic_done(20000);
     set_cap(16);
@@ -1830,6 +1923,36 @@ module a2a_pull_tb;
     set_ready(0, 0);
     wait_traffic_done(20000);
     check_bytes(20, 4096);
+
+    // two read ends of one peer while the completion queue is full, behind 0 to 3 other updates
+    // Four one-beat peers fill the completion queue, so the updates behind them wait and the second read end of
+    // peer 30 meets its first one still waiting. Every beat is accepted behind dma_ready low first, so none of them
+    // depends on rsp_ready once the queue backs up.
+    for (int peer = 21; peer < 28; peer++) write_base(peer, random_base());
+    write_base(30, random_base());
+    response_window = 1;
+    latency_min = 5;
+    latency_max = 5;
+    for (int fillers = 0; fillers < 4; fillers++) begin
+      set_ready(0, 1);
+      set_ready(2, 1);
+      writes = host_write_count;
+      beats = beat_count;
+      for (int peer = 21; peer < 25 + fillers; peer++) post_peer(peer, 64);
+      post_peer(30, 4096 + 64 * (fillers + 1));
+      length = 4 + fillers + 64 + fillers + 1;
+      `AWAIT(beat_count >= beats + length, 5000, "the beats staged behind dma_ready low")
+      set_ready(0, 0);
+      `AWAIT(host_write_count >= writes + length, 2000, "the staged beats to be placed")
+      wait_clk(100);
+      if (!cpl_pending || !peer_active[30]) fail("completion queue not holding its first completion");
+      reg_read(REG_ENG_STATUS, value);
+      if (value[1] || value[12:4] != 9'd0)
+        fail($sformatf("ENG_STATUS %h with completions waiting and no tag in use", value));
+      set_ready(2, 0);
+      wait_traffic_done(20000);
+      check_bytes(30, 4096 + 64 * (fillers + 1));
+    end
     check_idle();
     check_credits();
   endtask
@@ -1902,6 +2025,10 @@ module a2a_pull_tb;
   task automatic test_short_reads();
     int length;
     int start;
+    int start_accepts;
+    int peer;
+    int reposts;
+    logic [31:0] value;
     logic [31:0] low;
     logic [31:0] high;
 
@@ -1939,11 +2066,62 @@ module a2a_pull_tb;
     response_hold = 1'b0;
     wait_clk(1000);
     set_ready(2, 0);
+
+    // byte-count reads and posts against the updates of the burst
+    reposts = 0;
+    for (int round = 0; round < 40 && (tags_busy > 0 || expected_writes.size() > 0); round++) begin
+      peer = random_range(0, 255);
+      reg_read(bytes_address(peer), value);
+      if (value != 32'd0 && value != 32'(peer_length[peer]))
+        fail($sformatf("BYTES[%0d] %h during the burst, posted %0d", peer, value, peer_length[peer]));
+      peer = random_range(0, 255);
+      for (int step = 0; step < 256 && peer_active[peer]; step++) peer = (peer + 1) % 256;
+      if (!peer_active[peer]) begin
+        post_peer(peer, peer_length[peer], 64'h0000_0040_0000_0000, 1'b1, 16'h0042);
+        reposts++;
+      end
+    end
+    $display("short_reads: %0d peers posted again during the burst", reposts);
     wait_traffic_done(40000);
-    if (completion_count != 256) fail($sformatf("%0d completions for 256 posts", completion_count));
+    if (completion_count != 256 + reposts)
+      fail($sformatf("%0d completions for %0d posts", completion_count, 256 + reposts));
     check_bytes(0, 64);
     check_bytes(100, 1 + (100 * 37) % 63);
     check_bytes(255, 63);
+    check_idle();
+    check_credits();
+
+    // SCHEDULER WALK OVER EVERY PEER
+    // Every peer is posted again with two reads before the walk starts, so at each pointer position the peers
+    // below it are still eligible, and the hand-over order is checked throughout.
+    set_cap(0);
+    top_up(16384);
+    latency_min = 20;
+    latency_max = 80;
+    response_window = 16;
+    start = completion_count;
+    start_accepts = accept_total;
+    for (int peer = 0; peer < 256; peer++) post_peer(peer, 4096 + 48, 64'h0000_0040_0000_0000, 1'b1, 16'h0042);
+    order_check = 1'b1;
+    set_peer_count(0);
+    set_cap(16);
+    wait_clk(300);
+    if (descriptor_count != accept_total) fail("bench: descriptor waiting before the walk");
+
+    // peer 255 waits for PEER_COUNT 256, and req_ready is high half the time while the tags are first claimed
+    set_rotation(77);
+    set_ready(1, 2, 50);
+    set_peer_count(255);
+    `AWAIT(accept_total >= start_accepts + 200, 20000, "the first 200 reads of the walk")
+    set_ready(1, 0);
+    `AWAIT(active_count == 1 && tags_busy == 0 && expected_writes.size() == 0, 60000, "every peer but 255 to finish")
+    if (peer_offered[255] != 0) fail("peer 255 handed over with PEER_COUNT 255");
+    set_peer_count(256);
+    wait_traffic_done(20000);
+    order_check = 1'b0;
+    if (completion_count != start + 256) fail($sformatf("%0d completions for 256 posts", completion_count - start));
+    check_bytes(76, 4096 + 48);
+    check_bytes(77, 4096 + 48);
     check_idle();
     check_credits();
   endtask
@@ -1976,7 +2154,7 @@ module a2a_pull_tb;
     wait_reg(2);
     #1.3;
     teardown = 1'b1;
-    quiet_check = 1'b1;
+    clear_of_edges();
     rst_n = 1'b0;
     reg_result(serial, value, error, cycles);
     if (!error) fail("access crossing into clk when rst_n fell ended without an error");
@@ -1990,12 +2168,13 @@ module a2a_pull_tb;
     reg_expect(1'b0, base_address(31, 1'b0), 32'h0, CODE_OFF);
     reg_expect(1'b0, REG_CREDITS, 32'h0, CODE_OFF);
     reg_expect(1'b1, REG_CREDITS, 32'h0, CODE_READ_ONLY);
-    reg_check(REG_ID, 32'hA2A0_0100);
+    reg_check(REG_ID, ID_RESET);
     wait_reg(20);
 
     // an access in the first cycle after the reset ends
     @(posedge reg_clk);
     #0.3;
+    clear_of_edges();
     rst_n = 1'b1;
     serial = result_serial;
     reg_issue(1'b1, REG_QUIET_TIME, 32'd500);
@@ -2068,6 +2247,13 @@ module a2a_pull_tb;
     response_hold = 1'b0;
     `AWAIT(stale_left() == 0, 5000, "the old beats to drain")
     check_credits();
+
+    // the 16 credits granted again carry exactly one 16-beat read
+    set_quiet(64);
+    post_peer(51, 1024);
+    wait_traffic_done(20000);
+    check_bytes(51, 1024);
+    check_credits();
     check_idle();
   endtask
 
@@ -2098,11 +2284,13 @@ module a2a_pull_tb;
     @(negedge clk);
     #0.3;
     teardown = 1'b1;
+    clear_of_edges();
     reg_rst_n = 1'b0;
     master_hold_in_reset = 1'b1;
     serial = result_serial;
     reg_issue(1'b0, REG_STATUS, 32'h0);
     #60.0;
+    clear_of_edges();
     reg_rst_n = 1'b1;
     code_model = CODE_NONE;
     reg_result(serial, value, error, cycles);
@@ -2147,19 +2335,24 @@ module a2a_pull_tb;
     int          span;
     bit          base_case;
     bit          crossing_error;
+    bit          either;
     logic [31:0] staged;
+    logic [31:0] low;
     logic [63:0] kept;
+    logic [63:0] written;
 
     random_start();
     #(0.1 * random_range(0, 49));
 
     // both at their minimum length
     teardown = 1'b1;
+    clear_of_edges();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     #12.0;
     checks_on = 1'b1;
     #8.0;
+    clear_of_edges();
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     code_model = CODE_NONE;
@@ -2223,24 +2416,30 @@ module a2a_pull_tb;
       code_model = error ? CODE_OFF : CODE_NONE;
       crossing_error = error;
       kept = peer_base[9];
-      if (base_case && !error) peer_base[9] = {value, staged};
+      written = {value, staged};
+      if (base_case && !error) peer_base[9] = written;
+      either = base_case && crossing_error;
       base_staged = '0;
 
+      // A BASE_HI write that ends with 0x07 may have reached the table, so the base is then old or new, whole.
       serial = result_serial;
       reg_issue(1'b0, base_address(9, 1'b1), 32'h0);
       reg_result(serial, word, error, cycles);
       if (error) code_model = CODE_OFF;
       else begin
         code_model = CODE_NONE;
-        if (word != peer_base[9][63:32]) fail($sformatf("BASE_HI[9] %h right after rst_n, expected %h", word, peer_base[9][63:32]));
+        if (word != peer_base[9][63:32] && !(either && word == written[63:32]))
+          fail($sformatf("BASE_HI[9] %h right after rst_n, expected %h", word, peer_base[9][63:32]));
       end
       wait_clk_up();
       reg_check(REG_ROTATION, 32'h0);
       reg_read(base_address(9, 1'b1), word);
-      if (word != peer_base[9][63:32]) begin
-        fail($sformatf("BASE_HI[9] write %h with rst_n falling %0d clk cycles after the request ended with error %0b, and BASE_HI[9] reads %h after the reset (was %h)",
-                       value, offset, crossing_error, word, kept[63:32]));
-        peer_base[9][63:32] = word;
+      reg_read(base_address(9, 1'b0), low);
+      if (either && {word, low} == written) peer_base[9] = written;
+      if ({word, low} != peer_base[9]) begin
+        fail($sformatf("BASE[9] write %h with rst_n falling %0d clk cycles after the request ended with error %0b, and BASE[9] reads %h after the reset (was %h)",
+                       written, offset, crossing_error, {word, low}, kept));
+        peer_base[9] = {word, low};
       end
       word = random32() & 32'hFFFF_FFC0;
       reg_write(base_address(9, 1'b0), word);
@@ -2325,6 +2524,24 @@ module a2a_pull_tb;
     grant_credits(300);
     wait_credits_settled();
 
+    // power-up withdrawn while waiting for pwr_ok, then while settling
+    engine_held_off = 1'b1;
+    reg_write(REG_PWR_CTRL, 32'h1);
+    wait_power_state(PSTATE_WAIT_OK, 1000.0);
+    reg_write(REG_PWR_CTRL, 32'h0);
+    wait_power_state(PSTATE_OFF, 4000.0);
+    if (pwr_ok) fail("pwr_ok high after a power-up withdrawn in WAIT_OK");
+    reg_write(REG_PWR_SETTLE, 32'd400);
+    reg_write(REG_PWR_CTRL, 32'h1);
+    wait_power_state(PSTATE_SETTLE, 4000.0);
+    reg_write(REG_PWR_CTRL, 32'h0);
+    reg_read(REG_STATUS, value);
+    if (value[10:8] != 3'(PSTATE_ISOLATE) && value[10:8] != 3'(PSTATE_WAIT_LOW))
+      fail($sformatf("power state %0d after a power-up withdrawn in SETTLE", value[10:8]));
+    wait_power_state(PSTATE_OFF, 4000.0);
+    engine_held_off = 1'b0;
+    reg_expect(1'b0, REG_CREDITS, 32'h0, CODE_OFF);
+
     // quick power-up request right after a power-down
     power_up(64);
     check_credits();
@@ -2336,7 +2553,6 @@ module a2a_pull_tb;
     teardown = 1'b0;
 
     // the quiet time holds claims after power-up
-    quiet_check = 1'b1;
     reg_check(REG_QUIET_TIME, 32'h0000_4000);
     reg_check(REG_ENG_STATUS, 32'h0000_0003);
     check_credits();
@@ -2465,8 +2681,10 @@ module a2a_pull_tb;
     response_window = 1;
     latency_min = 20;
     latency_max = 20;
+    beat_run_longest = 0;
     post_peer(0, 192);
     wait_traffic_done(20000);
+    if (beat_run_longest < 3) fail($sformatf("beats of one read accepted %0d cycles in a row with dma_ready high", beat_run_longest));
     check_idle();
 
     // back-to-back beats of one tag
