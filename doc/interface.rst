@@ -191,8 +191,9 @@ receive buffer. It has no handshake. The engine keeps the count in a 16-bit coun
 after ``rst_n`` and that counts while the engine clock is gated or the engine is off. The credit source must grant its
 whole pool again after ``rst_n`` and return no credit for beats of reads issued before the reset, and the pool must
 not exceed 65,535. A read is issued only while the counter holds
-at least its beats. The credits of a read are taken in its claim cycle. Credits returned in a claim cycle are added in
-the same cycle and can be used from the next claim on. If the engine is isolated (power-down or ``reg_rst_n``) while a
+at least its beats. The credits of a read are taken in its claim cycle. ``crd_count`` is registered at the input, so
+credits returned in cycle ``c`` are in the counter from cycle ``c + 2``, and credits returned in a claim cycle can be
+used from the next claim on. If the engine is isolated (power-down or ``reg_rst_n``) while a
 claimed descriptor still waits at ``req`` unaccepted, its credits are returned to the counter.
 
 Completion
@@ -566,7 +567,7 @@ Where requests meet
    * - A tag freed and claimed in one cycle
      - A tag freed by R2 in cycle ``c`` can be claimed from cycle ``c + 2``; a claim in cycle ``c`` takes another tag
    * - Credits returned in a claim cycle
-     - Added in the same cycle; the claim is decided on the count before them
+     - Added one cycle later; the claim is decided on the count before them
    * - A register write of ``POST_*`` or ``POST`` while the engine reads that peer's cursor
      - A post of an active peer is rejected, so a cursor is never written while its peer is read
    * - A register write of a base while the engine reads it

@@ -161,6 +161,10 @@ the beat into staging.
   the beat that the registered ready still admits. A long ``dma_ready`` stall then fills staging to exactly 128.
 - The drain reads staging into a two-entry buffer, one entry per bank, ahead of the DMA output register. In a cycle
   without a staging write both banks may be read, which keeps placement at the offered rate after bank conflicts.
+- A spare register of one beat and its sideband stands behind the DMA output register. The head beat leaves the
+  buffer exactly when the spare is empty, so the staging read is decided on registered state alone, and ``dma_ready``
+  (445 ps of its cycle gone at the pin) only loads the output and spare registers. A read decided on a registered
+  count of the output stage alone would have placed 0.80 beats per cycle at a 90% offered rate.
 - A beat is taken at cycle 0, frees its tag and reports its read's end at cycle 2, is written into staging at cycle 3
   and shows ``dma_valid`` at cycle 6 when nothing is queued.
 - The DMA acceptance of a last beat becomes a byte-count update one cycle later. Two update registers hold these, and a
@@ -215,7 +219,8 @@ synchronizer stage aligns the release of each reset before it reaches the clamp,
    * - ``rst_n`` falls
      - clamps close at once (``rst_n`` resets the DMA engine too), engine outputs 0
    * - ``rst_n`` rises
-     - credits counted from the third ``clk`` edge, ``clk`` side out of reset at the fourth, ``CLK_UP`` at the fifth;
+     - ``crd_count`` sampled from the third ``clk`` edge and added at the fourth, ``clk`` side out of reset at the
+       fourth, ``CLK_UP`` at the fifth;
        the engine reset releases 16 cycles later and the clamps open 16 cycles after that
    * - ``reg_rst_n`` falls
      - clamps close and the engine reset asserts at the third ``clk`` edge (at most 3.3 ns); ``pwr_req`` falls at most
@@ -267,3 +272,81 @@ Crossings
      - ``u_reg_port`` read data
      - ``u_aon_ctrl`` read data
      - held data, enabled from the acknowledge synchronizer
+
+Modes
+-----
+
+- ``func``: both clocks at their periods, ``scan_en`` and ``scan_mode`` at 0.
+- ``eng_off``: as ``func`` with the engine isolated. The clamp enables are held at 0 by case analysis, so only the
+  always-on logic and the clamps' always-on side are timed toward the ports.
+- ``shift``: both clocks at 10 ns, ``scan_en`` and ``scan_mode`` at 1. Every clock gate is open through its test
+  enable, the clamps are held open and the engine reset is released, so every chain shifts.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Responses enter on the west edge and host writes leave on the east edge, so the
+512-bit path runs west to east through the middle of the engine. Requests, credits, completions, the register port,
+the power control and the clocks are on the south edge, over the always-on arm.
+
+- Outline. The die is 1.2 times as high as wide. The core is sized from the synthesized cell area times a growth
+  factor for scan flops, the clock trees and repair (``CORE_GROWTH``, 1.2 to start) plus the macros' 9,946 um2, over
+  the 53% utilization that the final layout must read. The core grows in steps of whole sites and row pairs that keep
+  the ratio exact.
+- Always-on L. A south arm of 24.3 um (45 row pairs) across the full width and an east arm of 8.1 um along the full
+  height. The plan turned the base macro to lie flat in the south arm, but a macro in a FinFET process may only be R0,
+  R180, MX or MY (review row S5), so the base macro stands upright in a corner block of 25.9 x 43.2 um where the arms
+  meet, flush with the south and east core edges. Its pins face west toward the cursor logic. Pdngen takes only
+  rectangles, so each domain is a set of them: the arm, the corner block and the east arm for ``PD_AON``, and a west
+  part and a column above the corner block for ``PD_ENG``. A band of one row pair (or ten sites) without rows lies
+  between the domains, so no rail, well or row is shared by ``VDD`` and ``VDD_ENG``.
+- West third. The tag macros stand at mid height with their pins facing east toward the response pipeline, and the R0
+  registers sit in the strip between them and the pins.
+- North centre. The staging banks stand as two columns of two. Bank 0 is on the left and mirrored, bank 1 on the right,
+  so every pin edge faces the 21.6 um channel between the columns, where the write registers and the drain sit. The
+  fakeram pins all lie on the left edge, so R0 faces them west and MY east.
+- South centre. The three cursor macros and the byte-count macro stand in one row on top of the south arm, two pairs
+  facing each other across 13 um channels.
+- Keep-outs. A soft blockage in front of each macro's pin edge keeps global placement out, so that the hold buffers of
+  the macro inputs (about five each) find room there later.
+- Pins. The response pins are spread down the west edge: bits 255:0 beside the top staging row, the header at mid
+  height beside the tag macros, and ``rsp_ready`` at the west end of the south arm, where it is clamped. The host-write
+  pins run along the east arm above the corner block. On the south edge ``clk`` is at the middle, the register port
+  west of it and requests, credits and completions east of it. Signals use M1 to M7.
+- Taps. A tap every 50 um in each row, offset by half that in the next row, keeps every cell within 25 um of one, inside
+  the kit's 30 um.
+
+Power grid
+----------
+
+Each domain has its own grid of M8 and M9 straps over the M1 and M2 rails, ``VDD`` over the L and ``VDD_ENG`` over
+the engine, and the ``VSS`` straps of both are joined in metal. The bumps sit on a 50 um array over the die. The two
+bump sites nearest the L are ``VDD`` and the others alternate ``VDD_ENG`` and ``VSS``. The flow writes each bump's feed
+points on the M9 straps under its pad to ``build/a2a_pull/reports/bumps.tsv``, and ``make power-sources`` turns them
+into sign-off's power sources. In the trial placed run of the 256-tag build, the base macro stood 9.2 um from the
+nearer ``VDD`` bump, inside the 60 um that its drop allows.
+
+The drop limit is 3% per rail at 1.25 times full-rate placement power. Static drop scales with current, so at the
+workload's power it is 3% / 1.25 = 2.4%, the figure that sign-off judges. The macros count 2 mW each and the staging
+macros 4 mW, as the kit gives no power for them.
+
+Test
+----
+
+Scan flops replace the plain flops after global placement, by an odb script, since the kit's scan flop has no
+asynchronous reset. The reset and crossing synchronizers stay off the chains and are listed in
+``build/a2a_pull/reports/scan_excluded.tsv``. There are 18 chains, stitched by location: 16 in the engine on the
+engine clock, in vertical strips that start and end at their port pairs on the south edge, and one each on ``clk`` and
+``reg_clk`` along the always-on arm. No chain crosses a domain or a clock. The kit's scan flop has only an inverted
+output, so a chain inverts at every flop.
+
+Clamps
+------
+
+Every engine output passes an AND2 clamp on the always-on supply, 855 in all. One flop cannot drive them in time:
+its buffer tree along a 200 um south arm and a 245 um east arm took about 500 ps in the first placed run, and the
+AND2 into the 10 fF port load another 117 ps at the slow corner, against 578 ps for ``req_desc``. The clamp-enable flop
+``clamp_open`` therefore has 14 copies, one for each group of at most 65 clamps: ``dma_data`` in eight groups of 64,
+``dma_be``, ``dma_valid`` with ``dma_addr``, two groups of ``req``, ``cpl``, and the base, register and status outputs.
+Each copy keeps its own state, which Yosys would otherwise merge. Each group's enable is its copy AND the ``rst_n``
+synchronizer, OR ``scan_mode``, and every group equals the master in every cycle.

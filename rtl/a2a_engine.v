@@ -72,8 +72,6 @@ module a2a_engine #(
   wire         cursor_room;
   wire         handover_valid;
   wire [7:0]   handover_peer;
-  wire         next_last_valid;
-  wire [7:0]   next_last_peer;
   wire         next_last;
   wire         length_read;
   wire [7:0]   length_peer;
@@ -90,8 +88,9 @@ module a2a_engine #(
   wire         tag_claim;
   wire [7:0]   claim_peer;
   wire [5:0]   claim_last_beat;
-  wire [5:0]   claim_tail;
-  wire [57:0]  claim_dest;
+  wire         store_valid;
+  wire [8:0]   store_tag;
+  wire [63:0]  store_word;
   wire         quiet;
   wire [8:0]   tags_in_use;
 
@@ -187,8 +186,6 @@ module a2a_engine #(
     .cursor_room     (cursor_room),
     .handover_valid  (handover_valid),
     .handover_peer   (handover_peer),
-    .next_last_valid (next_last_valid),
-    .next_last_peer  (next_last_peer),
     .next_last       (next_last),
     .read_done       (read_done),
     .read_done_peer  (read_done_peer)
@@ -200,8 +197,6 @@ module a2a_engine #(
     .handover_valid  (handover_valid),
     .handover_peer   (handover_peer),
     .cursor_room     (cursor_room),
-    .next_last_valid (next_last_valid),
-    .next_last_peer  (next_last_peer),
     .next_last       (next_last),
     .base_read       (base_read),
     .base_peer       (base_peer),
@@ -211,8 +206,9 @@ module a2a_engine #(
     .tag_claim       (tag_claim),
     .claim_peer      (claim_peer),
     .claim_last_beat (claim_last_beat),
-    .claim_tail      (claim_tail),
-    .claim_dest      (claim_dest),
+    .store_valid     (store_valid),
+    .store_tag       (store_tag),
+    .store_word      (store_word),
     .credit_count    (credit_count),
     .credit_take     (credit_take),
     .req_valid       (req_valid),
@@ -259,8 +255,9 @@ module a2a_engine #(
     .tag_next         (tag_next),
     .claim_peer       (claim_peer),
     .claim_last_beat  (claim_last_beat),
-    .claim_tail       (claim_tail),
-    .claim_dest       (claim_dest),
+    .store_valid      (store_valid),
+    .store_tag        (store_tag),
+    .store_word       (store_word),
     .lookup_valid     (lookup_valid),
     .lookup_tag       (lookup_tag),
     .lookup_active    (lookup_active),

@@ -47,6 +47,8 @@ module a2a_pull #(
   output wire [17:0]  scan_out
 );
 
+  localparam CLAMP_COPIES = 14;             // clamp groups beside clamps_open, each with its own enable flop
+
   // REG_CLK DOMAIN
   wire        reg_reset_n;
   wire [2:0]  power_state;
@@ -73,6 +75,7 @@ module a2a_pull #(
   wire        drained_ack;
   wire        clk_up;
   wire        clamps_open;
+  wire [CLAMP_COPIES-1:0] clamp_groups_open;
   wire        access_valid;
   wire        access_write;
   wire [13:0] access_addr;
@@ -194,7 +197,9 @@ module a2a_pull #(
   );
 
   // ALWAYS-ON CONTROL
-  aon_ctrl u_aon_ctrl (
+  aon_ctrl #(
+    .CLAMP_COPIES (CLAMP_COPIES)
+  ) u_aon_ctrl (
     .clk               (clk),
     .rst_n             (rst_n),
     .reg_rst_n         (reg_rst_n),
@@ -215,6 +220,7 @@ module a2a_pull #(
     .engine_reset_n    (engine_reset_n),
     .stop              (engine_stop),
     .clamps_open       (clamps_open),
+    .clamp_groups_open (clamp_groups_open),
     .busy              (busy),
     .idle              (idle),
     .engine_rsp_ready  (rsp_ready_clamped),
@@ -251,7 +257,8 @@ module a2a_pull #(
   );
 
   // CREDITS
-  // The counter takes the early copy of rst_n, so credits count from the third clk edge after rst_n rises.
+  // The counter takes the early copy of rst_n, so crd_count is sampled from the third clk edge after rst_n rises
+  // and added at the fourth.
   credit u_credit (
     .clk          (clk),
     .reset_n      (clk_reset_early_n),
@@ -303,6 +310,8 @@ module a2a_pull #(
   );
 
   // ISOLATION CLAMPS
+  // Each group of at most 65 clamps takes its own copy of the clamp enable, so no enable net spans the block. The
+  // rsp_ready and credit clamps take clamps_open, the enable of clamp_open itself, which the credit counter reads too.
   iso_clamp #(
     .WIDTH (1)
   ) u_clamp_rsp (
@@ -312,26 +321,106 @@ module a2a_pull #(
   );
 
   iso_clamp #(
-    .WIDTH (641)
-  ) u_clamp_dma (
-    .data_in  ({engine_dma_valid, engine_dma_addr, engine_dma_data, engine_dma_be}),
-    .open     (clamps_open),
-    .data_out ({dma_valid, dma_addr, dma_data, dma_be})
+    .WIDTH (64)
+  ) u_clamp_dma_data0 (
+    .data_in  (engine_dma_data[63:0]),
+    .open     (clamp_groups_open[0]),
+    .data_out (dma_data[63:0])
   );
 
   iso_clamp #(
-    .WIDTH (129)
-  ) u_clamp_req (
-    .data_in  ({engine_req_valid, engine_req_desc}),
-    .open     (clamps_open),
-    .data_out ({req_valid, req_desc})
+    .WIDTH (64)
+  ) u_clamp_dma_data1 (
+    .data_in  (engine_dma_data[127:64]),
+    .open     (clamp_groups_open[1]),
+    .data_out (dma_data[127:64])
+  );
+
+  iso_clamp #(
+    .WIDTH (64)
+  ) u_clamp_dma_data2 (
+    .data_in  (engine_dma_data[191:128]),
+    .open     (clamp_groups_open[2]),
+    .data_out (dma_data[191:128])
+  );
+
+  iso_clamp #(
+    .WIDTH (64)
+  ) u_clamp_dma_data3 (
+    .data_in  (engine_dma_data[255:192]),
+    .open     (clamp_groups_open[3]),
+    .data_out (dma_data[255:192])
+  );
+
+  iso_clamp #(
+    .WIDTH (64)
+  ) u_clamp_dma_data4 (
+    .data_in  (engine_dma_data[319:256]),
+    .open     (clamp_groups_open[4]),
+    .data_out (dma_data[319:256])
+  );
+
+  iso_clamp #(
+    .WIDTH (64)
+  ) u_clamp_dma_data5 (
+    .data_in  (engine_dma_data[383:320]),
+    .open     (clamp_groups_open[5]),
+    .data_out (dma_data[383:320])
+  );
+
+  iso_clamp #(
+    .WIDTH (64)
+  ) u_clamp_dma_data6 (
+    .data_in  (engine_dma_data[447:384]),
+    .open     (clamp_groups_open[6]),
+    .data_out (dma_data[447:384])
+  );
+
+  iso_clamp #(
+    .WIDTH (64)
+  ) u_clamp_dma_data7 (
+    .data_in  (engine_dma_data[511:448]),
+    .open     (clamp_groups_open[7]),
+    .data_out (dma_data[511:448])
+  );
+
+  iso_clamp #(
+    .WIDTH (64)
+  ) u_clamp_dma_be (
+    .data_in  (engine_dma_be),
+    .open     (clamp_groups_open[8]),
+    .data_out (dma_be)
+  );
+
+  iso_clamp #(
+    .WIDTH (65)
+  ) u_clamp_dma_addr (
+    .data_in  ({engine_dma_valid, engine_dma_addr}),
+    .open     (clamp_groups_open[9]),
+    .data_out ({dma_valid, dma_addr})
+  );
+
+  iso_clamp #(
+    .WIDTH (65)
+  ) u_clamp_req_high (
+    .data_in  ({engine_req_valid, engine_req_desc[127:64]}),
+    .open     (clamp_groups_open[10]),
+    .data_out ({req_valid, req_desc[127:64]})
+  );
+
+  iso_clamp #(
+    .WIDTH (64)
+  ) u_clamp_req_low (
+    .data_in  (engine_req_desc[63:0]),
+    .open     (clamp_groups_open[11]),
+    .data_out (req_desc[63:0])
   );
 
   iso_clamp #(
     .WIDTH (33)
   ) u_clamp_cpl (
     .data_in  ({engine_cpl_valid, engine_cpl_data}),
-    .open     (clamps_open),
+    .open     (clamp_groups_open[12]),
     .data_out ({cpl_valid, cpl_data})
   );
 
@@ -347,7 +436,7 @@ module a2a_pull #(
     .WIDTH (9)
   ) u_clamp_base (
     .data_in  ({engine_base_read, engine_base_peer}),
-    .open     (clamps_open),
+    .open     (clamp_groups_open[13]),
     .data_out ({base_read, base_read_peer})
   );
 
@@ -355,7 +444,7 @@ module a2a_pull #(
     .WIDTH (33)
   ) u_clamp_ereg (
     .data_in  ({engine_ereg_ack, engine_ereg_rdata}),
-    .open     (clamps_open),
+    .open     (clamp_groups_open[13]),
     .data_out ({ereg_ack, ereg_rdata})
   );
 
@@ -363,7 +452,7 @@ module a2a_pull #(
     .WIDTH (2)
   ) u_clamp_status (
     .data_in  ({engine_busy, engine_idle}),
-    .open     (clamps_open),
+    .open     (clamp_groups_open[13]),
     .data_out ({busy, idle})
   );
 

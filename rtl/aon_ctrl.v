@@ -1,5 +1,7 @@
 // Always-on control on the ungated clk: resets, clamps, engine reset, root clock gate and register routing.
-module aon_ctrl (
+module aon_ctrl #(
+  parameter CLAMP_COPIES = 14
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        reg_rst_n,
@@ -23,6 +25,7 @@ module aon_ctrl (
   output wire        engine_reset_n,
   output reg         stop,
   output wire        clamps_open,
+  output wire [CLAMP_COPIES-1:0] clamp_groups_open, // clamps_open of each clamp group
   input  wire        busy,                   // clamped
   input  wire        idle,                   // clamped
   input  wire        engine_rsp_ready,       // clamped
@@ -74,6 +77,7 @@ module aon_ctrl (
   reg        engine_reset;
   reg  [4:0] release_count;
   reg        clamp_open;
+  reg  [CLAMP_COPIES-1:0] clamp_copy;
   reg  [4:0] open_count;
   reg  [3:0] drain_count;
   reg        gate_enable;
@@ -130,6 +134,7 @@ module aon_ctrl (
   wire hold_reset = reset_held || !reg_reset_n;
   wire open_wanted = !isolate_held && !hold_reset && !engine_reset;
   wire engine_access = access_state == ACCESS_ENGINE || access_state == ACCESS_ENGINE_ACK;
+  wire open_done = open_count == OPEN_CYCLES - 5'd1;
 
   always @(posedge clk) begin
     if (!clk_reset_n) begin
@@ -162,7 +167,7 @@ module aon_ctrl (
         open_count <= 5'd0;
       end else if (!clamp_open) begin
         open_count <= open_count + 5'd1;
-        if (open_count == OPEN_CYCLES - 5'd1) begin
+        if (open_done) begin
           clamp_open <= 1'b1;
         end
       end
@@ -181,6 +186,21 @@ module aon_ctrl (
                      || (stop && !drained_ack);
     end
   end
+
+  // CLAMP ENABLE COPIES
+  // Each clamp group has its own copy of clamp_open, so that the flow can place it beside its clamps. A copy holds
+  // itself rather than following the open counter, so synthesis sees a different flop in each and keeps them all.
+  // Every copy equals clamp_open in every cycle, since they share its reset and its open and close terms. Like
+  // clamps_open, each group enable closes at once with rst_n and is held open by scan_mode.
+  always @(posedge clk) begin
+    if (!clk_reset_n) begin
+      clamp_copy <= {CLAMP_COPIES{1'b0}};
+    end else begin
+      clamp_copy <= {CLAMP_COPIES{open_wanted}} & (clamp_copy | {CLAMP_COPIES{open_done}});
+    end
+  end
+
+  assign clamp_groups_open = (clamp_copy & {CLAMP_COPIES{clk_reset_early_n}}) | {CLAMP_COPIES{scan_mode}};
 
   assign clamp_state = clamp_open;
   // rst_n resets the DMA engine and the other clk ports too, so its assertion may close the clamps at once.

@@ -6,9 +6,7 @@ module cursor (
   input  wire         handover_valid,
   input  wire [7:0]   handover_peer,
   output wire         cursor_room,           // room for one more hand-over
-  output wire         next_last_valid,
-  output wire [7:0]   next_last_peer,
-  output wire         next_last,             // the peer's next read is its last
+  output wire         next_last,             // the peer's next read is its last, in the cycle after its hand-over
   // BASE TABLE
   output wire         base_read,
   output wire [7:0]   base_peer,
@@ -19,8 +17,10 @@ module cursor (
   output wire         tag_claim,
   output wire [7:0]   claim_peer,
   output wire [5:0]   claim_last_beat,
-  output wire [5:0]   claim_tail,
-  output wire [57:0]  claim_dest,
+  // TAG MACRO WRITE (the cycle after the claim)
+  output reg          store_valid,
+  output reg  [8:0]   store_tag,
+  output wire [63:0]  store_word,            // bytes in the last beat and destination address bits 63:6
   // CREDITS
   input  wire [15:0]  credit_count,
   output reg  [6:0]   credit_take,
@@ -121,46 +121,46 @@ module cursor (
   // CAPTURE
   // Macro data is valid only in the cycle after the read. A write-back that is still pending was not in the macro
   // when it was read, so its value replaces the stale words. Only the waiting write-back can be pending here,
-  // since captures are two cycles apart.
+  // since captures are two cycles apart. The match is decided in the read cycle against the write-back that the
+  // capture cycle will hold, so the capture starts from a flop. No write-back reaches the macros in a read cycle.
   reg         capture_valid;
   reg  [7:0]  capture_peer;
+  reg         forward;
 
   always @(posedge clk) begin
     if (!reset_n) begin
       capture_valid <= 1'b0;
       capture_peer <= 8'd0;
+      forward <= 1'b0;
     end else begin
       capture_valid <= read;
       capture_peer <= handover_peer;
+      forward <= advance_valid ? (advance_peer == handover_peer) : (writeback_valid & (writeback_peer == handover_peer));
     end
   end
 
-  wire        forward;
   wire [57:0] address_now;
   wire [31:0] key_now;
   wire [23:0] remaining_now;
-  wire [11:0] posted_chunks;
   wire        over;
   wire [12:0] length_now;
   wire [5:0]  last_beat_now;
-  wire [11:0] chunk_now;
+  wire        read_last;
+  wire        pending_last;
 
-  assign forward = writeback_valid & (writeback_peer == capture_peer);
   assign address_now = forward ? writeback_address : address_read[57:0];
   assign key_now = remaining_read[63:32];
   assign remaining_now = forward ? writeback_remaining : remaining_read[23:0];
-  assign posted_chunks = posted_read[23:12];
 
   assign over = (remaining_now[23:13] != 11'd0) | (remaining_now[12] & (remaining_now[11:0] != 12'd0));
   assign length_now = over ? 13'd4096 : remaining_now[12:0];
   assign last_beat_now = over ? 6'd63 : remaining_now[11:6] - {5'd0, remaining_now[5:0] == 6'd0};
 
-  // Every read but the last is 4 KiB, so posted minus remaining is a whole number of chunks.
-  assign chunk_now = posted_chunks - remaining_now[23:12];
-
-  assign next_last_valid = capture_valid;
-  assign next_last_peer = capture_peer;
-  assign next_last = (remaining_now[23:14] == 10'd0) & (~remaining_now[13] | (remaining_now[12:0] == 13'd0));
+  // next_last fans out to every peer of the scheduler, so the forward select comes last.
+  assign read_last = (remaining_read[23:14] == 10'd0) & (~remaining_read[13] | (remaining_read[12:0] == 13'd0));
+  assign pending_last = (writeback_remaining[23:14] == 10'd0)
+                      & (~writeback_remaining[13] | (writeback_remaining[12:0] == 13'd0));
+  assign next_last = forward ? pending_last : read_last;
 
   // WRITE-BACK
   // The next cursor is computed a cycle after the capture. The 52-bit increment is cut into four groups whose
@@ -222,10 +222,10 @@ module cursor (
   reg  [15:0] head_queue_pair;
   reg  [12:0] head_length;
   reg  [5:0]  head_last_beat;
-  reg  [11:0] head_chunk;
+  reg  [11:0] head_posted_chunks;
+  reg  [11:0] head_remaining_chunks;
   reg  [57:0] head_base;
   reg  [1:0]  head_base_ones;              // base groups 29:18 and 41:30 all ones
-  reg  [39:0] head_base_step;              // base groups 29:18, 41:30 and 57:42 plus one
 
   reg         queued_valid;
   reg  [7:0]  queued_peer;
@@ -234,27 +234,21 @@ module cursor (
   reg  [15:0] queued_queue_pair;
   reg  [12:0] queued_length;
   reg  [5:0]  queued_last_beat;
-  reg  [11:0] queued_chunk;
+  reg  [11:0] queued_posted_chunks;
+  reg  [11:0] queued_remaining_chunks;
   reg  [57:0] queued_base;
   reg  [1:0]  queued_base_ones;
-  reg  [39:0] queued_base_step;
-
-  reg         claimed;                     // claim in the last cycle
 
   wire [1:0]  base_ones;
-  wire [39:0] base_step;
   wire        claim;
   wire        credit_enough;
-  wire        output_free;
   wire        head_from_capture;
   wire        head_from_queued;
   wire        queued_from_capture;
 
   assign base_ones = {&base_data[47:36], &base_data[35:24]};
-  assign base_step = {base_data[63:48] + 16'd1, base_data[47:36] + 12'd1, base_data[35:24] + 12'd1};
   assign credit_enough = credit_count > {10'd0, head_last_beat};
-  assign output_free = ~req_valid | req_ready;
-  assign claim = head_valid & tag_ready & credit_enough & output_free & ~claimed;
+  assign claim = head_valid & tag_ready & credit_enough & ~req_valid;
 
   assign head_from_capture = capture_valid & (~head_valid | (claim & ~queued_valid));
   assign head_from_queued = claim & queued_valid;
@@ -269,10 +263,10 @@ module cursor (
       head_queue_pair <= 16'd0;
       head_length <= 13'd0;
       head_last_beat <= 6'd0;
-      head_chunk <= 12'd0;
+      head_posted_chunks <= 12'd0;
+      head_remaining_chunks <= 12'd0;
       head_base <= 58'd0;
       head_base_ones <= 2'd0;
-      head_base_step <= 40'd0;
     end else if (head_from_capture) begin
       head_valid <= 1'b1;
       head_peer <= capture_peer;
@@ -281,10 +275,10 @@ module cursor (
       head_queue_pair <= posted_read[39:24];
       head_length <= length_now;
       head_last_beat <= last_beat_now;
-      head_chunk <= chunk_now;
+      head_posted_chunks <= posted_read[23:12];
+      head_remaining_chunks <= remaining_now[23:12];
       head_base <= base_data[63:6];
       head_base_ones <= base_ones;
-      head_base_step <= base_step;
     end else if (head_from_queued) begin
       head_valid <= 1'b1;
       head_peer <= queued_peer;
@@ -293,10 +287,10 @@ module cursor (
       head_queue_pair <= queued_queue_pair;
       head_length <= queued_length;
       head_last_beat <= queued_last_beat;
-      head_chunk <= queued_chunk;
+      head_posted_chunks <= queued_posted_chunks;
+      head_remaining_chunks <= queued_remaining_chunks;
       head_base <= queued_base;
       head_base_ones <= queued_base_ones;
-      head_base_step <= queued_base_step;
     end else if (claim) begin
       head_valid <= 1'b0;
     end
@@ -311,10 +305,10 @@ module cursor (
       queued_queue_pair <= 16'd0;
       queued_length <= 13'd0;
       queued_last_beat <= 6'd0;
-      queued_chunk <= 12'd0;
+      queued_posted_chunks <= 12'd0;
+      queued_remaining_chunks <= 12'd0;
       queued_base <= 58'd0;
       queued_base_ones <= 2'd0;
-      queued_base_step <= 40'd0;
     end else if (queued_from_capture) begin
       queued_valid <= 1'b1;
       queued_peer <= capture_peer;
@@ -323,10 +317,10 @@ module cursor (
       queued_queue_pair <= posted_read[39:24];
       queued_length <= length_now;
       queued_last_beat <= last_beat_now;
-      queued_chunk <= chunk_now;
+      queued_posted_chunks <= posted_read[23:12];
+      queued_remaining_chunks <= remaining_now[23:12];
       queued_base <= base_data[63:6];
       queued_base_ones <= base_ones;
-      queued_base_step <= base_step;
     end else if (claim) begin
       queued_valid <= 1'b0;
     end
@@ -336,50 +330,63 @@ module cursor (
   assign cursor_room = ~(head_valid & (capture_valid | queued_valid));
 
   // CLAIM
-  // The destination is added in the claim cycle and goes straight to the tag macro's write data. The chunk offset
-  // is added to bits 17:6 only, and each upper group selects its plus-one copy, prepared at the capture, when the
-  // carry reaches it.
-  wire [11:0] destination_low;
-  wire        carry_middle;
-  wire        carry_upper;
-  wire        carry_top;
-  wire [51:0] destination_high;
-
-  prefix_adder #(
-    .WIDTH (12)
-  ) u_destination_low (
-    .a         (head_base[17:6]),
-    .b         (head_chunk),
-    .carry_in  (1'b0),
-    .sum       (destination_low),
-    .carry_out (carry_middle)
-  );
-
-  assign carry_upper = carry_middle & head_base_ones[0];
-  assign carry_top = carry_upper & head_base_ones[1];
-  assign destination_high[11:0] = destination_low;
-  assign destination_high[23:12] = carry_middle ? head_base_step[11:0] : head_base[29:18];
-  assign destination_high[35:24] = carry_upper ? head_base_step[23:12] : head_base[41:30];
-  assign destination_high[51:36] = carry_top ? head_base_step[39:24] : head_base[57:42];
-
   assign tag_claim = claim;
   assign claim_peer = head_peer;
   assign claim_last_beat = head_last_beat;
-  assign claim_tail = head_length[5:0];
-  assign claim_dest = {destination_high, head_base[5:0]};
 
-  // Claims are kept two cycles apart, so the credit counter has taken the last claim's beats before the next.
+  // DESTINATION
+  // The tag macro is written in the cycle after the claim. The descriptor leaves at the end of that cycle at the
+  // earliest, so no response reads the tag before its write. Every read but the last is 4 KiB, so posted minus
+  // remaining is the chunk offset. The claim cycle adds it to base bits 17:6, and the write cycle carries into the
+  // upper groups.
+  wire [12:0] destination_low;
+  reg  [57:0] store_base;                  // base with bits 17:6 already summed
+  reg         store_carry;
+  reg  [1:0]  store_ones;
+  reg  [5:0]  store_tail;
+  wire        carry_upper;
+  wire        carry_top;
+  wire [39:0] destination_high;
+
+  assign destination_low = {1'b0, head_base[17:6]} + {1'b0, head_posted_chunks} - {1'b0, head_remaining_chunks};
+
   always @(posedge clk) begin
     if (!reset_n) begin
-      claimed <= 1'b0;
+      store_valid <= 1'b0;
+      store_tag <= 9'd0;
+      store_base <= 58'd0;
+      store_carry <= 1'b0;
+      store_ones <= 2'd0;
+      store_tail <= 6'd0;
+    end else begin
+      store_valid <= claim;
+      store_tag <= tag_next;
+      store_base <= {head_base[57:18], destination_low[11:0], head_base[5:0]};
+      store_carry <= destination_low[12];
+      store_ones <= head_base_ones;
+      store_tail <= head_length[5:0];
+    end
+  end
+
+  assign carry_upper = store_carry & store_ones[0];
+  assign carry_top = carry_upper & store_ones[1];
+  assign destination_high[11:0] = store_base[29:18] + {11'd0, store_carry};
+  assign destination_high[23:12] = store_base[41:30] + {11'd0, carry_upper};
+  assign destination_high[39:24] = store_base[57:42] + {15'd0, carry_top};
+  assign store_word = {store_tail, destination_high, store_base[17:0]};
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
       credit_take <= 7'd0;
     end else begin
-      claimed <= claim;
       credit_take <= claim ? {1'b0, head_last_beat} + 7'd1 : 7'd0;
     end
   end
 
   // DESCRIPTOR OUTPUT
+  // A claim needs the output register empty. A descriptor being accepted does not count as empty, which keeps
+  // req_ready out of the claim. Claims are then at least two cycles apart, so the credit counter has taken the
+  // last claim's beats before the next.
   always @(posedge clk) begin
     if (!reset_n) begin
       req_valid <= 1'b0;

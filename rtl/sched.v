@@ -23,9 +23,7 @@ module sched (
   input  wire       cursor_room,
   output reg        handover_valid,
   output reg  [7:0] handover_peer,
-  input  wire       next_last_valid,
-  input  wire [7:0] next_last_peer,
-  input  wire       next_last,               // the peer's next read is its last
+  input  wire       next_last,               // the peer's next read is its last, in the cycle after its hand-over
   // RESPONSES
   input  wire       read_done,
   input  wire [7:0] read_done_peer
@@ -33,42 +31,18 @@ module sched (
 
   localparam PEERS = 256;
 
-  reg        done_valid;
-  reg  [7:0] done_peer;
-
-  wire [8*PEERS-1:0] count_all;
   wire [PEERS-1:0]   active_all;
   wire [PEERS-1:0]   eligible_next;
   wire [PEERS-1:0]   upper_next;
+  wire [PEERS-1:0]   closed;                 // handed over in the last cycle and no longer eligible
 
   reg  [PEERS-1:0]   eligible;
   reg  [PEERS-1:0]   eligible_upper;
   reg  [7:0]         pointer;
   reg                pointer_after;          // the walk starts after pointer, not at it
 
-  // SHARED COUNT UPDATE
-  // The done input is registered first, so a decrement lands one cycle late. That only delays a capped peer.
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      done_valid <= 1'b0;
-      done_peer <= 8'd0;
-    end else begin
-      done_valid <= read_done;
-      done_peer <= read_done_peer;
-    end
-  end
+  wire [7:0]         cap_less_one;
 
-  wire [7:0] handover_count;
-  wire [7:0] done_count;
-  wire [7:0] increment_value;
-  wire [7:0] decrement_value;
-  wire [7:0] cap_less_one;
-
-  // A peer handed over has fewer than INFLIGHT_CAP reads in flight, so the increment cannot wrap.
-  assign handover_count = count_all[8*handover_peer +: 8];
-  assign done_count = count_all[8*done_peer +: 8];
-  assign increment_value = handover_count + 8'd1;
-  assign decrement_value = done_count - 8'd1;
   assign cap_less_one = inflight_cap - 8'd1;
 
   // POINTER MASK
@@ -97,9 +71,6 @@ module sched (
     for (peer = 0; peer < PEERS; peer = peer + 1) begin : g_peer
       localparam [7:0] PEER_ID = peer;
 
-      wire       select_handover;
-      wire       select_done;
-      wire       select_last;
       wire       select_activate;
       wire       select_complete;
       wire       count_write;
@@ -109,22 +80,42 @@ module sched (
       wire       in_range;
       wire       at_or_after;
       wire       below_cap;
+      wire       still_open;
       wire       open;
 
+      reg        handed;                 // handed over in the last cycle, not yet in the count and flags
+      reg        closing;                // that hand-over leaves the peer not eligible
+      reg        done;                   // a read of this peer ended in the last cycle
       reg  [7:0] count;
       reg        active;
       reg        finished;               // last read handed over
       reg        last;                   // next read is the last
 
-      assign select_handover = handover_valid & (handover_peer == PEER_ID);
-      assign select_done = done_valid & (done_peer == PEER_ID);
-      assign select_last = next_last_valid & (next_last_peer == PEER_ID);
+      // SELECTS
+      // Hand-overs and read ends are decoded into flops of their own, so the clock-gate enables and the count
+      // update start at a local flop. The count and flags take a hand-over one cycle late, together with next_last.
+      // A read end also lands one cycle late, which only delays a capped peer.
+      assign below_cap = count < inflight_cap;
+      assign still_open = ~last & below_cap & (count != cap_less_one);
+
+      always @(posedge clk) begin
+        if (!reset_n) begin
+          handed <= 1'b0;
+          closing <= 1'b0;
+          done <= 1'b0;
+        end else begin
+          handed <= handover_valid & (handover_peer == PEER_ID);
+          closing <= handover_valid & (handover_peer == PEER_ID) & ~still_open;
+          done <= read_done & (read_done_peer == PEER_ID);
+        end
+      end
+
       assign select_activate = activate & (activate_peer == PEER_ID);
       assign select_complete = complete & (complete_peer == PEER_ID);
 
-      // A hand-over and a done of one peer in one cycle cancel, so the gate stays closed.
-      assign count_write = (select_handover ^ select_done) | ~reset_n;
-      assign flag_write = select_handover | select_last | select_activate | select_complete | ~reset_n;
+      // A hand-over and a read end of one peer in one cycle cancel, so the gate stays closed.
+      assign count_write = (handed ^ done) | ~reset_n;
+      assign flag_write = handed | select_activate | select_complete | ~reset_n;
 
       cell_icg u_count_gate (
         .clk         (clk),
@@ -140,13 +131,14 @@ module sched (
         .gated_clk   (flag_clk)
       );
 
+      // A peer handed over has fewer than INFLIGHT_CAP reads in flight, so the increment cannot wrap.
       always @(posedge count_clk) begin
         if (!reset_n) begin
           count <= 8'd0;
-        end else if (select_handover) begin
-          count <= increment_value;
+        end else if (handed) begin
+          count <= count + 8'd1;
         end else begin
-          count <= decrement_value;
+          count <= count - 8'd1;
         end
       end
 
@@ -157,12 +149,11 @@ module sched (
           last <= 1'b0;
         end else begin
           active <= select_activate | (active & ~select_complete);
-          finished <= ~select_activate & (select_handover ? last : finished);
-          last <= select_activate ? activate_last : (select_last ? next_last : last);
+          finished <= ~select_activate & (handed ? last : finished);
+          last <= select_activate ? activate_last : (handed ? next_last : last);
         end
       end
 
-      assign count_all[8*peer +: 8] = count;
       assign active_all[peer] = active;
 
       // ELIGIBLE VECTOR
@@ -175,12 +166,11 @@ module sched (
         assign at_or_after = after_now ? at_or_after_pointer[peer-1] : at_or_after_pointer[peer];
       end
 
-      // The hand-over of this cycle is folded in, since the count and flags take it only at the next edge. The
-      // count is compared here rather than through the shared read, which keeps the 256-way mux off this path.
-      assign below_cap = count < inflight_cap;
-      assign open = select_handover ? (~last & below_cap & (count != cap_less_one)) : (~finished & below_cap);
+      // The hand-over of the last cycle is folded in, since the count and flags take it only at the next edge.
+      assign open = handed ? still_open : (~finished & below_cap);
       assign eligible_next[peer] = active & in_range & open;
       assign upper_next[peer] = eligible_next[peer] & at_or_after;
+      assign closed[peer] = closing;
     end
   endgenerate
 
@@ -196,19 +186,26 @@ module sched (
 
   // SEARCH
   // The eligible vectors are registered, so the two 256-way searches have a cycle of their own. The first eligible
-  // peer at or after the pointer is the lowest bit of the upper vector, or else of the whole vector.
-  wire       upper_found;
-  wire [7:0] upper_index;
-  wire       any_found;
-  wire [7:0] any_index;
-  wire       search;
-  wire [7:0] handover_next;
+  // peer at or after the pointer is the lowest bit of the upper vector, or else of the whole vector. The vectors
+  // were formed before the hand-over of the last cycle was known, so a peer that it closed is masked here.
+  wire [PEERS-1:0] search_upper;
+  wire [PEERS-1:0] search_all;
+  wire             upper_found;
+  wire [7:0]       upper_index;
+  wire             any_found;
+  wire [7:0]       any_index;
+  wire             search;
+  wire             handover_load;
+  wire [7:0]       handover_next;
+
+  assign search_upper = eligible_upper & ~closed;
+  assign search_all = eligible & ~closed;
 
   lowest_set #(
     .COUNT      (PEERS),
     .INDEX_BITS (8)
   ) u_upper_search (
-    .bits  (eligible_upper),
+    .bits  (search_upper),
     .found (upper_found),
     .index (upper_index)
   );
@@ -217,13 +214,14 @@ module sched (
     .COUNT      (PEERS),
     .INDEX_BITS (8)
   ) u_any_search (
-    .bits  (eligible),
+    .bits  (search_all),
     .found (any_found),
     .index (any_index)
   );
 
   // A hand-over in this cycle means no search, so hand-overs are two cycles apart.
   assign search = ~handover_valid & ~stop & ~hold & cursor_room & ~rotation_load;
+  assign handover_load = search & any_found;
   assign handover_next = upper_found ? upper_index : any_index;
 
   always @(posedge clk) begin
@@ -231,8 +229,8 @@ module sched (
       handover_valid <= 1'b0;
       handover_peer <= 8'd0;
     end else begin
-      handover_valid <= search & any_found;
-      if (search & any_found) begin
+      handover_valid <= handover_load;
+      if (handover_load) begin
         handover_peer <= handover_next;
       end
     end
@@ -245,7 +243,7 @@ module sched (
     end else if (rotation_load) begin
       pointer <= rotation;
       pointer_after <= 1'b0;
-    end else if (search & any_found) begin
+    end else if (handover_load) begin
       pointer <= handover_next;
       pointer_after <= 1'b1;
     end

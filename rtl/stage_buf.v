@@ -47,6 +47,9 @@ module stage_buf (
   reg  [511:0]    buffer1_data;
   reg  [SIDE-1:0] buffer0_side;
   reg  [SIDE-1:0] buffer1_side;
+  reg             spare_valid;           // beat waiting behind the DMA output register
+  reg  [511:0]    spare_data;
+  reg  [SIDE-1:0] spare_side;
   reg  [57:0]     out_addr;
   reg             out_last;
   reg  [7:0]      out_peer;
@@ -207,9 +210,8 @@ module stage_buf (
 
   // READ BUFFER
   // Beats leave in entry order, so their banks alternate and the two buffer entries are kept one per bank. Every beat
-  // read from a bank is written into that bank's entry in the cycle after the read, and the DMA output register takes
-  // the next beat, straight from the bank when its entry is empty. Two beats are read only into an empty buffer and
-  // one only while at most one entry stays taken, so a beat always finds its entry free.
+  // read from a bank is written into that bank's entry in the cycle after the read. The head beat moves on to the
+  // spare register or the DMA output register, straight from the bank when its entry is empty.
   wire            head_valid   = head ? buffer1_valid : buffer0_valid;
   wire            head_landing = head ? landing1 : landing0;
   wire [511:0]    head_data    = head ? buffer1_data : buffer0_data;
@@ -219,14 +221,6 @@ module stage_buf (
   wire            source_valid = head_valid | head_landing;
   wire [511:0]    source_data  = head_valid ? head_data : bank_data;
   wire [SIDE-1:0] source_side  = head_valid ? head_side : bank_side;
-
-  wire [57:0]     source_addr     = source_side[78:21];
-  wire [5:0]      source_be_count = source_side[20:15];
-  wire            source_last     = source_side[14];
-  wire [7:0]      source_peer     = source_side[13:6];
-  wire [5:0]      source_count    = source_side[5:0];
-
-  wire [1:0] count_landed = {1'b0, buffer0_valid | landing0} + {1'b0, buffer1_valid | landing1};
 
   wire buffer0_clk;
   wire buffer1_clk;
@@ -265,27 +259,16 @@ module stage_buf (
     end
   end
 
-  // A last beat enters the output register only while at most one of the two update registers will be taken after
-  // this edge, so its update has room when the DMA engine accepts it even if update_ready stays low. Other beats
-  // carry no update and keep moving. dma_ready arrives late from the east pins, so the drain control is worked out
-  // for both of its values and selected last.
-  wire       update_pop        = update_valid & update_ready;
-  wire       update_two        = update_valid & skid_valid;
-  wire       room_stalled      = ~update_two | update_pop;
-  wire       room_pushed       = ~update_two & (~update_valid | update_pop);
-  wire       room_accepted     = (dma_valid & out_last) ? room_pushed : room_stalled;
-  wire       take_stalled      = source_valid & ~dma_valid & (~source_last | room_stalled);
-  wire       take_accepted     = source_valid & (~source_last | room_accepted);
-  wire [1:0] count_stalled     = count_landed - {1'b0, take_stalled};
-  wire [1:0] count_accepted    = count_landed - {1'b0, take_accepted};
+  // STAGING READ ROOM
+  // The read is decided on registered state alone, so dma_ready stays off the bank control. The head beat leaves
+  // the buffer exactly when the spare register is empty, whatever dma_ready does. The buffer and the reads landing
+  // then hold two beats at most, so a beat always finds its entry free.
+  wire       head_take    = source_valid & ~spare_valid;
+  wire [1:0] count_landed = {1'b0, buffer0_valid | landing0} + {1'b0, buffer1_valid | landing1};
+  wire [1:0] count_kept   = count_landed - {1'b0, head_take};
 
-  wire       dma_accept        = dma_valid & dma_ready;
-  wire       update_push       = dma_accept & out_last;
-  wire       out_take          = dma_ready ? take_accepted : take_stalled;
-  wire [1:0] buffer_count_next = dma_ready ? count_accepted : count_stalled;
-
-  assign room_one = ~buffer_count_next[1];
-  assign room_two = buffer_count_next == 2'd0;
+  assign room_one = ~count_kept[1];
+  assign room_two = count_kept == 2'd0;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -293,22 +276,80 @@ module stage_buf (
       buffer1_valid <= 1'b0;
       head          <= 1'b0;
     end else begin
-      buffer0_valid <= (buffer0_valid | landing0) & ~(out_take & ~head);
-      buffer1_valid <= (buffer1_valid | landing1) & ~(out_take & head);
-      head          <= head ^ out_take;
+      buffer0_valid <= (buffer0_valid | landing0) & ~(head_take & ~head);
+      buffer1_valid <= (buffer1_valid | landing1) & ~(head_take & head);
+      head          <= head ^ head_take;
+    end
+  end
+
+  // OUTPUT STAGE
+  // The output register takes the spare beat, or else the head beat. A beat that the output register cannot take
+  // waits in the spare register, and the head moves up only once the spare is empty again. A last beat enters the
+  // output register only while at most one of the two update registers will be taken after this edge, so its update
+  // has room when the DMA engine accepts it even if update_ready stays low. dma_ready arrives late from the east
+  // pins, and here it reaches only the output, spare and update registers.
+  wire update_pop    = update_valid & update_ready;
+  wire update_two    = update_valid & skid_valid;
+  wire room_stalled  = ~update_two | update_pop;
+  wire room_pushed   = ~update_two & (~update_valid | update_pop);
+  wire room_accepted = (dma_valid & out_last) ? room_pushed : room_stalled;
+
+  wire            offer_valid = spare_valid | source_valid;
+  wire [511:0]    offer_data  = spare_valid ? spare_data : source_data;
+  wire [SIDE-1:0] offer_side  = spare_valid ? spare_side : source_side;
+
+  wire [57:0]     offer_addr     = offer_side[78:21];
+  wire [5:0]      offer_be_count = offer_side[20:15];
+  wire            offer_last     = offer_side[14];
+  wire [7:0]      offer_peer     = offer_side[13:6];
+  wire [5:0]      offer_count    = offer_side[5:0];
+
+  wire load_stalled  = offer_valid & ~dma_valid & (~offer_last | room_stalled);
+  wire load_accepted = offer_valid & (~offer_last | room_accepted);
+
+  wire dma_accept  = dma_valid & dma_ready;
+  wire update_push = dma_accept & out_last;
+  wire out_load    = dma_ready ? load_accepted : load_stalled;
+  wire spare_load  = head_take & ~out_load;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= offer_valid & ~out_load;
+    end
+  end
+
+  // SPARE REGISTER
+  wire spare_clk;
+
+  cell_icg u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always @(posedge spare_clk) begin
+    if (!reset_n) begin
+      spare_data <= 512'd0;
+      spare_side <= {SIDE{1'b0}};
+    end else begin
+      spare_data <= source_data;
+      spare_side <= source_side;
     end
   end
 
   // DMA OUTPUT REGISTER
-  wire [63:0] source_be     = (source_be_count == 6'd0) ? {64{1'b1}} : ~({64{1'b1}} << source_be_count);
-  wire [12:0] source_length = (source_be_count == 6'd0) ? {source_count + 7'd1, 6'd0}
-                                                        : {1'b0, source_count, source_be_count};
+  wire [63:0] offer_be     = (offer_be_count == 6'd0) ? {64{1'b1}} : ~({64{1'b1}} << offer_be_count);
+  wire [12:0] offer_length = (offer_be_count == 6'd0) ? {offer_count + 7'd1, 6'd0}
+                                                      : {1'b0, offer_count, offer_be_count};
 
   wire out_clk;
 
   cell_icg u_out_gate (
     .clk         (clk),
-    .enable      (out_take | ~reset_n),
+    .enable      (out_load | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -322,12 +363,12 @@ module stage_buf (
       out_peer   <= 8'd0;
       out_length <= 13'd0;
     end else begin
-      dma_data   <= source_data;
-      dma_be     <= source_be;
-      out_addr   <= source_addr;
-      out_last   <= source_last;
-      out_peer   <= source_peer;
-      out_length <= source_length;
+      dma_data   <= offer_data;
+      dma_be     <= offer_be;
+      out_addr   <= offer_addr;
+      out_last   <= offer_last;
+      out_peer   <= offer_peer;
+      out_length <= offer_length;
     end
   end
 
@@ -335,7 +376,7 @@ module stage_buf (
     if (!reset_n) begin
       dma_valid <= 1'b0;
     end else begin
-      dma_valid <= out_take | (dma_valid & ~dma_ready);
+      dma_valid <= out_load | (dma_valid & ~dma_ready);
     end
   end
 
@@ -375,7 +416,7 @@ module stage_buf (
       stage_empty <= 1'b1;
     end else begin
       stage_empty <= ~write_valid & (stage_count == 8'd0) & ~landing0 & ~landing1 & ~buffer0_valid & ~buffer1_valid
-                     & ~dma_valid & ~update_valid & ~skid_valid;
+                     & ~spare_valid & ~dma_valid & ~update_valid & ~skid_valid;
     end
   end
 

@@ -119,15 +119,21 @@ module tag_alloc #(
   end
 
   // STATUS
+  // The count takes each claim one cycle late, which keeps the claim's credit compare off its adder. The offered
+  // descriptor keeps the engine busy in that cycle.
+  reg claimed;
+
   always @(posedge clk) begin
     if (!reset_n) begin
       tag_ready   <= 1'b0;
+      claimed     <= 1'b0;
       tags_in_use <= 9'd0;
     end else begin
       tag_ready <= candidate_next & ~quiet_next;
-      if (tag_claim & ~beat_free) begin
+      claimed   <= tag_claim;
+      if (claimed & ~beat_free) begin
         tags_in_use <= tags_in_use + 9'd1;
-      end else if (beat_free & ~tag_claim) begin
+      end else if (beat_free & ~claimed) begin
         tags_in_use <= tags_in_use - 9'd1;
       end
     end

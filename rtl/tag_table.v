@@ -11,8 +11,11 @@ module tag_table #(
   input  wire [8:0]   tag_next,
   input  wire [7:0]   claim_peer,
   input  wire [5:0]   claim_last_beat,
-  input  wire [5:0]   claim_tail,
-  input  wire [57:0]  claim_dest,
+
+  // TAG MACRO WRITE (the cycle after the claim)
+  input  wire         store_valid,
+  input  wire [8:0]   store_tag,
+  input  wire [63:0]  store_word,
 
   // LOOKUP
   input  wire         lookup_valid,
@@ -118,9 +121,9 @@ module tag_table #(
         .read_enable   (lookup_valid & (lookup_tag[8:7] == MACRO_ID)),
         .read_address  (lookup_tag[6:0]),
         .read_data     (macro_data[index*64 +: 64]),
-        .write_enable  (tag_claim & (tag_next[8:7] == MACRO_ID)),
-        .write_address (tag_next[6:0]),
-        .write_data    ({claim_tail, claim_dest})
+        .write_enable  (store_valid & (store_tag[8:7] == MACRO_ID)),
+        .write_address (store_tag[6:0]),
+        .write_data    (store_word)
       );
     end
   endgenerate
