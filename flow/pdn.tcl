@@ -1,0 +1,283 @@
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db $build_dir/2_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SUPPLY NETS
+foreach {name type} [list $aon_supply POWER $engine_supply POWER $ground GROUND] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [odb::dbNet_create $block $name]
+  }
+  $net setSpecial
+  $net setSigType $type
+}
+
+set counts [connect_supplies]
+set report [open $reports_dir/supplies.txt w]
+puts $report [format "%-12s %-8s %10s" Domain Supply Instances]
+puts $report [format "%-12s %-8s %10d" PD_AON $aon_supply [dict get $counts PD_AON]]
+puts $report [format "%-12s %-8s %10d" PD_ENG $engine_supply [dict get $counts PD_ENG]]
+close $report
+
+# GRID
+# Rails on M1 and M2 as the platform has them, joined to M8 and M9 through sparse straps on
+# M5, M6 and M7. pdngen takes a region of one rectangle only, so the L of PD_AON is the core
+# domain, and the engine is given as its two rectangles, each a region of its own for the
+# time of pdngen. Both start at the west core edge, so their straps meet end to end.
+# VSS is shared, and the rails of both domains meet on the even rows at the domain edges.
+# Each rectangle reaches half a row into the empty band below it, because pdngen drops the
+# vias of a rail that lies on the edge of its region (PDN-0195).
+set engine_parts {}
+set part 0
+set half_row [expr {round(0.27 * $dbu)}]
+foreach box [[$block findRegion PD_ENG] getBoundaries] {
+  set region [odb::dbRegion_create $block PD_ENG_$part]
+  odb::dbBox_create $region [$box xMin] [expr {[$box yMin] - $half_row}] [$box xMax] [$box yMax]
+  lappend engine_parts PD_ENG_$part
+  incr part
+}
+set_voltage_domain -name CORE -power $aon_supply -ground $ground
+foreach part $engine_parts {
+  set_voltage_domain -name $part -region $part -power $engine_supply -ground $ground
+}
+
+# Each 16 um bump pad must find an M9 strap of either net under it, so the M9 pair repeats
+# every 12 um. M8 carries the current along the south arm. The M5 pair repeats every 5.4 um,
+# so that the 8.1 um east arm and the pin channel of the base macro hold one of each.
+set grids [list aon CORE]
+foreach part $engine_parts {
+  lappend grids engine_$part $part
+}
+foreach {grid domain} $grids {
+  define_pdn_grid -name $grid -voltage_domains $domain -pins M9
+  add_pdn_stripe -grid $grid -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid $grid -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.544 -pitch 12.0 -offset 2.0
+  add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
+  add_pdn_stripe -grid $grid -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
+  add_pdn_connect -grid $grid -layers {M1 M2}
+  add_pdn_connect -grid $grid -layers {M2 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  # The default via arrays between these straps break the cut spacing of the deck.
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M7 M8}
+  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
+}
+
+# Macro supply pins are M4 rails, reached from the M5 straps over each macro. The base macro
+# has a grid of its own on VDD, and the engine macros take the default grid of the engine
+# rectangle that holds them. The halo keeps straps clear of a macro by less than the rows are
+# cut back (1.08 and 0.54 um), so that the first row beside a macro still meets a strap.
+set base_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [instance_domain $inst] eq "PD_AON"} {
+    lappend base_macros [$inst getName]
+  }
+}
+define_pdn_grid -macro -name aon_macros -voltage_domains CORE -instances $base_macros \
+  -orient {R0 R180 MX MY} -halo {0.5 0.25 0.5 0.25} -grid_over_boundary
+add_pdn_connect -grid aon_macros -layers {M4 M5}
+foreach part $engine_parts {
+  define_pdn_grid -macro -name macros_$part -voltage_domains $part -default \
+    -orient {R0 R180 MX MY} -halo {0.5 0.25 0.5 0.25} -grid_over_boundary
+  add_pdn_connect -grid macros_$part -layers {M4 M5}
+}
+
+pdngen
+foreach part $engine_parts {
+  odb::dbRegion_destroy [$block findRegion $part]
+}
+
+# JOINS
+# pdngen ends each grid's shapes short of the next domain. VSS is joined across the bands on
+# M9, and the rails of the two engine rectangles where their rows meet, by bridging the gap
+# between shape ends that line up, where no other net lies in between.
+proc join_straps {net_name layer_name max_gap direction} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set vertical [expr {$direction eq "vertical"}]
+  set own {}
+  set others {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$net getName] eq $net_name} {
+          lappend own $rect
+        } else {
+          lappend others $rect
+        }
+      }
+    }
+  }
+  if {$vertical} {
+    set own [lsort -integer -index 0 [lsort -integer -index 1 $own]]
+  } else {
+    set own [lsort -integer -index 1 [lsort -integer -index 0 $own]]
+  }
+  set limit [expr {round($max_gap * [$block getDbUnitsPerMicron])}]
+  set spacing [$layer getSpacing]
+  set swire ""
+  set bridges 0
+  foreach a [lrange $own 0 end-1] b [lrange $own 1 end] {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    if {$vertical} {
+      if {$ax0 != $bx0 || $ax1 != $bx1} continue
+      set bridge [list $ax0 $ay1 $ax1 $by0]
+    } else {
+      if {$ay0 != $by0 || $ay1 != $by1} continue
+      set bridge [list $ax1 $ay0 $bx0 $ay1]
+    }
+    lassign $bridge llx lly urx ury
+    if {$urx <= $llx || $ury <= $lly || ($vertical ? $ury - $lly : $urx - $llx) > $limit} {
+      continue
+    }
+    set clear 1
+    foreach other $others {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$ox0 < $urx + $spacing && $ox1 > $llx - $spacing && $oy0 < $ury + $spacing && $oy1 > $lly - $spacing} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      if {$swire eq ""} {
+        set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+      }
+      odb::dbSBox_create $swire $layer $llx $lly $urx $ury STRIPE
+      incr bridges
+    }
+  }
+  puts "join_straps: $bridges bridges for $net_name on $layer_name"
+  return $bridges
+}
+
+join_straps $ground M9 3.0 vertical
+foreach layer {M1 M2} {
+  join_straps $engine_supply $layer 0.1 horizontal
+  join_straps $ground $layer 0.1 horizontal
+}
+
+foreach net [list $aon_supply $engine_supply $ground] {
+  check_power_grid -net $net
+}
+
+# BUMPS
+# A 50 um bump array is anchored on the corner block, where the site above the base macro
+# lies wholly on PD_AON. The row of that site straddles the top edge of the south arm, and
+# the column above it lies wholly on the engine. The two sites that cover most of PD_AON
+# (the corner site and its west neighbour on the south arm) are VDD, and the others
+# alternate VDD_ENG and VSS. Each bump is fed at the M9 straps of its net under its pad.
+set bump_pitch 50.0
+set pad_size 16.0
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set aon_region [$block findRegion PD_AON]
+
+set base [$block findInst [lindex $base_macros 0]]
+set base_box [$base getBBox]
+set base_x [expr {([$base_box xMin] + [$base_box xMax]) / 2.0 / $dbu}]
+set base_y [expr {([$base_box yMin] + [$base_box yMax]) / 2.0 / $dbu}]
+
+set corner_box ""
+foreach area [$aon_region getBoundaries] {
+  if {[$area yMin] > [$core yMin] && ($corner_box eq "" || [$area yMin] < [$corner_box yMin])} {
+    set corner_box $area
+  }
+}
+set anchor_x [expr {[$corner_box xMin] / double($dbu) + $pad_size / 2 + 0.92}]
+set anchor_y [expr {[$corner_box yMin] / double($dbu)}]
+
+proc overlap {a_llx a_lly a_urx a_ury b_llx b_lly b_urx b_ury} {
+  set width [expr {min($a_urx, $b_urx) - max($a_llx, $b_llx)}]
+  set height [expr {min($a_ury, $b_ury) - max($a_lly, $b_lly)}]
+  return [expr {($width > 0 && $height > 0) ? $width * $height : 0.0}]
+}
+
+set sites {}
+for {set column 0} {$anchor_x - $column * $bump_pitch - $pad_size / 2 >= 0} {incr column} {
+  for {set row 0} {$anchor_y + $row * $bump_pitch + $pad_size / 2 <= $die_height} {incr row} {
+    set x [expr {$anchor_x - $column * $bump_pitch}]
+    set y [expr {$anchor_y + $row * $bump_pitch}]
+    set cover 0.0
+    foreach area [$aon_region getBoundaries] {
+      set cover [expr {$cover + [overlap [expr {$x - $pad_size / 2}] [expr {$y - $pad_size / 2}] \
+        [expr {$x + $pad_size / 2}] [expr {$y + $pad_size / 2}] \
+        [expr {[$area xMin] / double($dbu)}] [expr {[$area yMin] / double($dbu)}] \
+        [expr {[$area xMax] / double($dbu)}] [expr {[$area yMax] / double($dbu)}]]}]
+    }
+    set distance [expr {hypot($x - $base_x, $y - $base_y)}]
+    lappend sites [list $column $row $x $y $cover $distance]
+  }
+}
+
+set ranked [lsort -real -increasing -index 5 $sites]
+set ranked [lsort -real -decreasing -index 4 $ranked]
+set vdd_sites [lrange $ranked 0 1]
+set nearest_vdd [lindex [lsort -real -index 5 $vdd_sites] 0 5]
+if {$nearest_vdd > 60.0} {
+  error "base macro is [format %.1f $nearest_vdd] um from the nearest VDD bump, over 60 um"
+}
+
+set m9 [[ord::get_db_tech] findLayer M9]
+set tsv [open $reports_dir/bumps.tsv w]
+puts $tsv "bump\tnet\tx_um\ty_um"
+set summary [open $reports_dir/bumps.txt w]
+foreach site [lsort -index 1 -integer [lsort -index 0 -integer $sites]] {
+  lassign $site column row x y cover distance
+  set name "bump_${column}_${row}"
+  if {[lsearch -exact $vdd_sites $site] >= 0} {
+    set net_name $aon_supply
+  } elseif {($column + $row) % 2 == 0} {
+    set net_name $engine_supply
+  } else {
+    set net_name $ground
+  }
+  set pad [list [expr {$x - $pad_size / 2}] [expr {$y - $pad_size / 2}] [expr {$x + $pad_size / 2}] [expr {$y + $pad_size / 2}]]
+  set points 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne $m9 || [$box isVia]} {
+        continue
+      }
+      set llx [expr {max([lindex $pad 0], [$box xMin] / double($dbu))}]
+      set lly [expr {max([lindex $pad 1], [$box yMin] / double($dbu))}]
+      set urx [expr {min([lindex $pad 2], [$box xMax] / double($dbu))}]
+      set ury [expr {min([lindex $pad 3], [$box yMax] / double($dbu))}]
+      if {$urx - $llx < 0.5 || $ury - $lly < 0.5} {
+        continue
+      }
+      puts $tsv [format "%s\t%s\t%.3f\t%.3f" $name $net_name [expr {($llx + $urx) / 2}] [expr {($lly + $ury) / 2}]]
+      incr points
+    }
+  }
+  if {$points == 0} {
+    error "bump $name ($net_name) has no $net_name strap on M9 under its pad"
+  }
+  puts $summary [format "%-12s %-8s %8.2f %8.2f %3d feed points" $name $net_name $x $y $points]
+}
+close $tsv
+puts $summary [format "VDD sites: %s, base macro %.1f um from the nearer" \
+  [join [lmap site $vdd_sites {format "bump_%d_%d" [lindex $site 0] [lindex $site 1]}] " and "] $nearest_vdd]
+close $summary
+
+write_db $build_dir/3_pdn.odb

@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $::env(THREADS)
+
+read_libraries slow
+read_db $build_dir/5_scan.odb
+read_constraints
+set_parasitics
+set_dont_use $dont_use
+set_dont_use *_ASAP7_75t_SL
+
+# ELECTRICAL REPAIR
+# Slew, capacitance and fanout from the Liberty limits. The reset and scan enable trees are
+# built here, the clock trees later. The functional SDC holds scan_en and scan_mode at 0, and
+# repair_design leaves a constant net alone, so both are freed while it runs. Otherwise
+# scan_en would reach every SE pin unbuffered.
+estimate_parasitics -placement
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+repair_design
+if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+  set_case_analysis 0 $test_ports
+}
+
+set new_cells [assign_new_cells]
+set supplies [connect_supplies]
+
+# LEGALIZATION
+# Always-on buffers that repair put over the engine are moved into PD_AON first, which
+# stretches their wires, so repair and legalization run a second time.
+legalize_by_domain
+estimate_parasitics -placement
+repair_design
+set second_cells [assign_new_cells]
+foreach domain {PD_AON PD_ENG} {
+  dict incr new_cells $domain [dict get $second_cells $domain]
+}
+set supplies [connect_supplies]
+legalize_by_domain
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+utilization_report $reports_dir/place.txt
+set report [open $reports_dir/place.txt a]
+foreach domain {PD_AON PD_ENG} supply [list $aon_supply $engine_supply] {
+  puts $report [format "%-36s %12d" "New cells joined to $domain" [dict get $new_cells $domain]]
+  puts $report [format "%-36s %12d" "Instances on $supply" [dict get $supplies $domain]]
+}
+close $report
+report_worst_slack -max -digits 1 > $reports_dir/place_timing.txt
+report_tns -digits 1 >> $reports_dir/place_timing.txt
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end >> $reports_dir/place_timing.txt
+report_checks -path_delay max -sort_by_slack -fields {fanout cap slew} -format full_clock_expanded -digits 1 >> $reports_dir/place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports_dir/place_timing.txt
+
+write_db $build_dir/6_dplace.odb
+write_def $build_dir/6_dplace.def
+write_picture $build_dir/6_dplace.def $reports_dir/6_dplace.png

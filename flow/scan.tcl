@@ -1,0 +1,253 @@
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $::env(THREADS)
+
+read_libraries slow
+read_db $build_dir/4_gplace.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN FLOP SWAP
+# Every DFFHQN becomes the SDFH of the same drive and Vt, which has the same D, CLK and QN.
+# The masters differ in pin count, so odb cannot swap them in place: the flop is rebuilt
+# under its own name, location and group. Synchronizer stages and the reset synchronizers
+# (DFFASRHQN, with asynchronous pins that no scan flop has) stay as they are.
+proc rebuild {inst master} {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ne ""} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $::block $master $name]
+  $flop setOrient $orient
+  $flop setLocation $x $y
+  $flop setPlacementStatus $status
+  if {$group ne "NULL" && $group ne ""} {
+    $group addInst $flop
+  }
+  foreach {term net} $connections {
+    [$flop findITerm $term] connect $net
+  }
+  return $flop
+}
+
+set excluded {}
+set flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match DFFASRHQN* $master_name]} {
+    lappend excluded [list [$inst getName] $master_name "reset synchronizer"]
+    continue
+  }
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
+    continue
+  }
+  if {[regexp {\.u_stage[12]$} [$inst getName]]} {
+    lappend excluded [list [$inst getName] $master_name "synchronizer"]
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL" || $scan_master eq ""} {
+    error "no scan twin for $master_name"
+  }
+  lappend flops [rebuild $inst $scan_master]
+}
+puts "scan: [llength $flops] flops swapped, [llength $excluded] kept off the chains"
+
+# CLOCKS
+# A flop's clock is the port found by walking back from its CLK pin through clock gates and
+# buffers. Each clock net is walked once.
+proc clock_port {iterm} {
+  global clock_of_net
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    return ""
+  }
+  set first [$net getName]
+  if {[info exists clock_of_net($first)]} {
+    return $clock_of_net($first)
+  }
+  set clock_of_net($first) [walk_clock $net]
+  return $clock_of_net($first)
+}
+
+proc walk_clock {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL" || $net eq ""} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL" || $input eq ""} {
+      set input [$gate findITerm A]
+    }
+    if {$input eq "NULL" || $input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# CHAINS
+# Chains 0 to 15 hold the engine flops on the gated clk, chain 16 the always-on flops on clk
+# and chain 17 those on reg_clk, so that no chain crosses a domain or a clock.
+set groups [dict create engine {} aon_clk {} aon_reg_clk {}]
+foreach flop $flops {
+  set domain [instance_domain $flop]
+  set clock [clock_port [$flop findITerm CLK]]
+  switch "$domain $clock" {
+    "PD_ENG clk"     { dict lappend groups engine $flop }
+    "PD_AON clk"     { dict lappend groups aon_clk $flop }
+    "PD_AON reg_clk" { dict lappend groups aon_reg_clk $flop }
+    default          { error "flop [$flop getName] in $domain on clock '$clock' fits no chain" }
+  }
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The flops of a strip go up its west half and come back down its east half, so a chain
+# starts and ends at the south edge, beside its ports.
+proc fold_vertical {insts} {
+  set points [lmap inst $insts {concat $inst [center $inst]}]
+  set points [lsort -integer -index 1 $points]
+  set half [expr {[llength $points] / 2}]
+  set west [lsort -integer -index 2 [lrange $points 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 2 [lrange $points $half end]]
+  return [lmap point [concat $west $east] {lindex $point 0}]
+}
+
+# Along the south arm a chain goes east in the lower half and back west in the upper half.
+proc fold_horizontal {insts} {
+  set points [lmap inst $insts {concat $inst [center $inst]}]
+  set points [lsort -integer -index 2 $points]
+  set half [expr {[llength $points] / 2}]
+  set lower [lsort -integer -index 1 [lrange $points 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -decreasing -index 1 [lrange $points $half end]]
+  return [lmap point [concat $lower $upper] {lindex $point 0}]
+}
+
+set chains {}
+set engine [lsort -integer -index 1 [lmap inst [dict get $groups engine] {concat $inst [center $inst]}]]
+set engine_count [llength $engine]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set first [expr {$chain * $engine_count / 16}]
+  set last [expr {($chain + 1) * $engine_count / 16 - 1}]
+  lappend chains $chain [fold_vertical [lmap point [lrange $engine $first $last] {lindex $point 0}]]
+}
+lappend chains 16 [fold_horizontal [dict get $groups aon_clk]]
+lappend chains 17 [fold_horizontal [dict get $groups aon_reg_clk]]
+
+# STITCHING
+# SDFH has only QN, so each stage inverts what it shifts. scan_out is tied low in the RTL:
+# its tie cell goes, and the port takes the QN net of the last flop under its own name.
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL" || $bterm eq ""} {
+    error "no port $name"
+  }
+  return [$bterm getNet]
+}
+
+proc output_net {flop} {
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [odb::dbNet_create $::block "[$flop getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The tie of a scan_out port is a tie cell, maybe behind the buffer that synthesis puts
+# before a port. Both go once the port has left the net.
+proc remove_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      error "net [$net getName] still has a load"
+    }
+    set cell [$iterm getInst]
+    set master_name [[$cell getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      odb::dbInst_destroy $cell
+    } elseif {[string match BUF* $master_name]} {
+      set input [[$cell findITerm A] getNet]
+      odb::dbInst_destroy $cell
+      if {[llength [$input getBTerms]] == 0 && [llength [$input getITerms]] == 1} {
+        remove_tie $input
+      }
+    } else {
+      error "net [$net getName] is driven by [$cell getName], not by a tie"
+    }
+  }
+  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+set tsv [open $reports_dir/scan_chains.tsv w]
+puts $tsv "chain\torder\tinstance"
+foreach {chain members} $chains {
+  if {[llength $members] == 0} {
+    error "scan chain $chain has no flops"
+  }
+
+  # The last flop must drive no port, because its net is about to become scan_out.
+  set last [lindex $members end]
+  if {[llength [[output_net $last] getBTerms]] > 0} {
+    set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+  }
+
+  set net [port_net "scan_in\[$chain\]"]
+  set order 0
+  foreach flop $members {
+    [$flop findITerm SI] connect $net
+    [$flop findITerm SE] connect $scan_enable
+    set net [output_net $flop]
+    puts $tsv "$chain\t$order\t[$flop getName]"
+    incr order
+  }
+
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$out getNet]
+  $out disconnect
+  remove_tie $tied
+  $net rename "scan_out\[$chain\]"
+  $out connect $net
+  puts "scan: chain $chain has $order flops"
+}
+close $tsv
+
+set report [open $reports_dir/scan_excluded.tsv w]
+puts $report "instance\tmaster\treason"
+foreach entry [lsort -index 0 $excluded] {
+  puts $report [join $entry "\t"]
+}
+close $report
+
+write_db $build_dir/5_scan.odb
