@@ -38,3 +38,13 @@ standard-cell area.
      - not run
      - 13,132.3
      - First synthesis and the tag window
+   * - place-1
+     - ``533ee47`` (``TAGS`` = 256)
+     - scan swap after global placement
+     - -239.7
+     - -299.5
+     - not run
+     - not run
+     - not run
+     - not read
+     - First placement of the real RTL
