@@ -1,8 +1,9 @@
 THREADS ?= 8
 TAGS ?= 128
 
-# Final placed standard-cell area over synthesized area, used to size the core
-CORE_GROWTH ?= 1.2
+# Final placed standard-cell area over synthesized area, used to size the core. The trial placed run
+# already grew 15% (taps, scan flops, placement repair) before the clock tree and hold repair.
+CORE_GROWTH ?= 1.3
 # Vt flavours that synthesis maps to (L, R, SL)
 SYNTH_VT ?= L R
 
