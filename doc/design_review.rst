@@ -4,7 +4,11 @@ Design review
 The plan was reviewed before any design work by reading it against the requirements and working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that
 covers it. A second round of cases (S1 to S5) came after the first; they changed the floorplan and the power sequencing.
-The status column says what has been run. A row whose test has not passed says so.
+Status, as run. Every bench run named in the last column passed on the RTL of commit ``cca40b9`` (sign-off's bench
+check, 12 of 12 runs), and the Murphi models of commit ``bfc0d7d`` found no error. The floorplan check (macro
+orientation, pin sides, utilization) ran on trial placed databases only. The four-state power-down simulation of the
+final netlist and the placed and routed timing of the clamp and gate-enable paths have not been run, since the flow
+does not yet reach a routed database, so rows L1, L3, B3 and S1 are covered only by their bench runs so far.
 
 .. list-table::
    :header-rows: 1
