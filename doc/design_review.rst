@@ -23,8 +23,8 @@ does not yet reach a routed database, so rows L1, L3, B3 and S1 are covered only
      - The only eligible peer is handed over at cycle 0 and again at cycle 2. The second cursor read meets the first
        write-back, so a chunk is read twice or the cursor is stale, and a third read can pass a cap of 2.
      - serious
-     - In-flight count and last-chunk flag change at hand-over. A read of a peer with a write-back pending takes the
-       written-back value by forwarding.
+     - In-flight count and last-chunk flag change with the hand-over (one cycle after it, with the peer masked from the
+       next search meanwhile). A read of a peer with a write-back pending takes the written-back value by forwarding.
      - bench run ``one_peer`` (caps 1 and 2); Murphi pipeline model
    * - O2
      - 256 one-beat reads end in 256 consecutive cycles, but the single-port byte-count macro takes one update per two

@@ -226,7 +226,7 @@ Issue
 ^^^^^
 
 The engine offers a descriptor at ``req`` once a tag is free, the quiet time is over and the credit counter holds the
-read's beats. Tags are claimed one at a time. A tag freed by a last beat accepted at edge ``e`` can be carried by a
+read's beats. ``req_valid`` is low for at least one cycle after each accepted descriptor. Tags are claimed one at a time. A tag freed by a last beat accepted at edge ``e`` can be carried by a
 descriptor accepted at edge ``e + 9`` at the latest, if ``req_ready`` is high and no other claim competes for it. The
 engine issues a read every two cycles while tags and credits last.
 

@@ -174,14 +174,19 @@ Issue path
 ----------
 
 The scheduler registers the eligible vector and searches it in the next cycle, so each 256-way search has a cycle of
-its own. The hand-over in flight is folded into the eligible vector, which lets a single peer be handed over every two
-cycles. The cursor captures the three cursor words and the base, computes the read, and writes the cursor back in the
+its own. A hand-over is decoded into a flop of its peer, and each peer adds one to or takes one from its own count, so
+no 256-way read lies on the update path. The count and flags therefore take a hand-over one cycle late, and a peer
+that the hand-over made ineligible is marked closing and masked out of the next search, so a single peer is still
+handed over every two cycles and never on state that the claim has not yet written (review row O1). The cursor captures the three cursor words and the base, computes the read, and writes the cursor back in the
 next cycle that the macros are free. A read of a peer whose write-back is pending takes the forwarded value. A register
 post holds the scheduler until the cursor grants it the macros. Cursor macro 2 (queue pair and posted length) is never
 written back, so the byte-count unit reads the posted length from it in any cycle without a hand-over read or a post.
 
 The claim cycle pulses ``tag_claim`` when a tag is ready, the credit counter holds the read's beats and the
-descriptor output register is free. It writes the per-tag flops and the tag macro, and loads the descriptor register.
+descriptor output register is empty. ``req_ready`` is not part of the claim, since it arrives 500 ps into the cycle,
+and a claim every other cycle loses no rate. The claim writes the per-tag flops and loads the descriptor register.
+It adds the low base bits to the read's offset into a store register, and the next cycle carries into the upper bits
+and writes the tag macro, which is no later than the descriptor can leave, so no response reads a stale destination.
 ``credit_take`` follows one cycle later, in the first cycle that ``req_valid`` offers the descriptor, which is the
 cycle the always-on credit unit starts to hold those credits.
 
