@@ -20,11 +20,12 @@ module prefix_adder #(
   genvar level;
   genvar position;
 
-  // Level l holds the generate and propagate terms of the 2**l bits ending at each position.
+  // Level l holds the generate and propagate terms of the 2**l bits ending at each position. The level nets are
+  // kept, because ABC otherwise folds the tree back into a ripple chain (180 ps over budget after placement).
   generate
     for (level = 0; level <= LEVELS; level = level + 1) begin : g_level
-      wire [WIDTH-1:0] group_generate;
-      wire [WIDTH-1:0] group_propagate;
+      (* keep *) wire [WIDTH-1:0] group_generate;
+      (* keep *) wire [WIDTH-1:0] group_propagate;
 
       if (level == 0) begin : g_bits
         assign group_generate = (a & b) | {{(WIDTH-1){1'b0}}, propagate[0] & carry_in};

@@ -48,3 +48,13 @@ standard-cell area.
      - not run
      - not read
      - First placement of the real RTL
+   * - place-2
+     - working tree of 09:09 (``TAGS`` = 256)
+     - detailed placement
+     - -180.3
+     - -9.4
+     - not run
+     - not run
+     - not run
+     - not read
+     - Second placement: the byte-count adder
