@@ -32,7 +32,7 @@ working-tree RTL of 09:09, which held part of the timing fixes of commit ``cca40
 The worst paths now start at the byte-count macro's read data and end at its write data (-180 ps) or at the
 completion register: a 24-bit add between a macro read (240 ps) and a macro write (50 ps setup) in one cycle.
 ``prefix_adder`` is written as a Kogge-Stone tree, but ABC had mapped it back into a chain of 17 OA31 and OA221
-gates. Keeping the level nets of the tree (``keep`` on them, commit after this record) took the path in a wire-less
+gates. Keeping the level nets of the tree (``keep`` on them, in the commit of this record) took the path in a wire-less
 check of the synthesized netlist from 98 to 359 ps of slack. The next worst endpoints, about -80 ps, are the
 ``dma_data`` and ``ereg_rdata`` output registers and the staging sideband, which the later RTL fixes of
 ``cca40b9`` also touch.

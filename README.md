@@ -6,9 +6,9 @@ the DMA engine at one beat per cycle, and posts a 32-bit completion per peer. It
 with ten SRAM macros (`TAGS` = 128) and a switchable engine supply. The register port, the base table, the power
 sequencer, the credit counter and the output clamps stay on the always-on supply.
 
-![Placed layout of the first real-RTL run](runs/place-1.png)
+![Placed layout of run place-2](runs/place-2.png)
 
-Placed layout of run place-1 (the 256-tag build of commit `533ee47`): staging banks north centre, tag macros west,
+Placed layout of run place-2 (a 256-tag build with part of the timing fixes): staging banks north centre, tag macros west,
 cursor and byte-count row south centre, the always-on L along the south and east edges with the base macro upright
 in its corner.
 
@@ -28,10 +28,10 @@ sign-off is open.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | same run |
 | Coverage | 90% of lines and branches | 99.4% and 98.6% | signoff `--only coverage`, RTL of commit `533ee47` |
 | Murphi models | no error, no deadlock | 38,147 and 379,108 states, no error | `make model`, commit `bfc0d7d` |
-| `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | -239.7 ps, not met | place-1, before the RTL fixes of `cca40b9` |
+| `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | -180.3 ps, not met | place-2, before the adder fix of `6555b09` |
 | `clk` and `reg_clk` setup and hold at sign-off, every mode | no negative slack | not run | no routed database yet |
 | SLVT share | at most 25% of cells | 0% | synthesis, commit `2cca743` |
-| Utilization | 53% on the final layout | 51.3% placed, final not measured | trial placed run of the 256-tag build |
+| Utilization | 53% on the final layout | 51.47% placed (growth factor 1.2, now 1.3), final not measured | place-2 |
 | Outline | height 1.2 times width | 1.2000 | floorplan of every run |
 | Static IR drop | 2.4% per rail at workload power | not run | no routed database yet |
 | Idle standard-cell power | at most 15% of full load | not run | no routed database yet |
