@@ -1,3 +1,6 @@
+# The build folder, as mk/flow.mk defines it; this fragment is read before that one.
+FLOW_BUILD ?= build/a2a_pull
+
 SIGNOFF_CONFIG := signoff/a2a_pull.toml
 PLACED_DB := $(FLOW_BUILD)/5_scan.odb
 CHECK_BUILD := $(FLOW_BUILD)/checks

@@ -31,8 +31,8 @@ sign-off is open.
 | `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | -180.3 ps, not met | place-2, before the adder fix of `6555b09` |
 | `clk` and `reg_clk` setup and hold at sign-off, every mode | no negative slack | not run | no routed database yet |
 | SLVT share | at most 25% of cells | 0% | synthesis, commit `2cca743` |
-| Utilization | 53% on the final layout | 51.47% placed (growth factor 1.2, now 1.3), final not measured | place-2 |
-| Outline | height 1.2 times width | 1.2000 | floorplan of every run |
+| Utilization | 53% on the final layout | 48.3% after global placement (growth factor 1.3), inside its placed window; final not measured | CI run of commit `578986f` |
+| Outline | height 1.2 times width | 1.2000 (211.95 x 254.34 um die) | CI run of commit `578986f` |
 | Static IR drop | 2.4% per rail at workload power | not run | no routed database yet |
 | Idle standard-cell power | at most 15% of full load | not run | no routed database yet |
 | Power-down four-state simulation | no output or always-on input unknown, bases kept | not run on the final netlist | no routed database yet |
