@@ -58,3 +58,13 @@ standard-cell area.
      - not run
      - not read
      - Second placement: the byte-count adder
+   * - ci-1
+     - ``578986f`` (``TAGS`` = 128, with ``mk/checks.mk`` of ``4542fee``)
+     - scan swap after global placement
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 15,904 (placed cells, taps included)
+     - none; CI of a clean checkout: 48.3% utilization, 1.2000 outline, 18 chains of 23,512 flops
