@@ -24,7 +24,7 @@ set dbu [$block getDbUnitsPerMicron]
 # FILL
 # The deck wants every row filled. Decap cells are left out, because after routing they
 # can break the spacing to wires. Each filler joins the domain of the region that holds it.
-filler_placement -prefix FILLER_ FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+filler_placement -prefix FILLER_ [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 set fillers [dict create PD_AON 0 PD_ENG 0]
 foreach inst [$block getInsts] {
   if {[$inst getGroup] eq "NULL" && [string match FILLER* [[$inst getMaster] getName]]} {
