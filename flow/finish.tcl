@@ -24,6 +24,11 @@ set dbu [$block getDbUnitsPerMicron]
 # FILL
 # The deck wants every row filled. Decap cells are left out, because after routing they
 # can break the spacing to wires. Each filler joins the domain of the region that holds it.
+# The placement blockages in front of the staging banks are taken off first, so that their
+# rows are filled too.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement -prefix FILLER_ [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 set fillers [dict create PD_AON 0 PD_ENG 0]
 foreach inst [$block getInsts] {

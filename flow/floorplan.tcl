@@ -240,6 +240,14 @@ foreach {bank left orient} [list bank0 $stage_left MY bank1 $stage_right R0] {
   place [find_macros fakeram7_64x256 *u_${bank}_hi.*] $left [expr {$top_edge - $stage_height}] $orient down
 }
 
+# No rows in the column between bank 1 and the east arm. In run r3 global placement put about
+# 1,700 stage-buffer cells and 130 DMA output flops there, and their nets crossed the bank on
+# M6, the only horizontal layer over it: global routing overflowed over the bank's whole
+# width. The column keeps its rows below the banks, where the DMA output stage sits by its
+# pins.
+set bank1_bottom [um [[[$block findInst [find_macros fakeram7_64x256 *u_bank1_hi.*]] getBBox] yMin]]
+clear_rows $west_right $bank1_bottom $engine_right $y1
+
 # Cursor and byte-count row, south centre on the south arm. Two pairs face each other across
 # a channel, and the backs of the middle two abut.
 set cursor_channel 12.96
@@ -270,21 +278,32 @@ foreach name $tags {
 # KEEP-OUTS
 # A soft blockage in front of each pin edge keeps global placement out, so that the hold
 # buffers of the macro inputs (about five each) find room there later.
+# The staging banks have a pin on every M4 track of two 12.3 um spans (read and write
+# data), and placement packed the stage buffer's cells against them. In runs r3 and r4
+# global routing overflowed most in the 25 um in front of those edges. Each staging bank
+# gets a hard blockage of 10 um instead, a channel free of cell pins where the escapes fan
+# out. Placement and every legalization keep out of it, and the finish stage takes it off
+# before fill.
 set pin_keepout 5.0
+set stage_keepout 10.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set staging [expr {[[$inst getMaster] getName] eq "fakeram7_64x256"}]
+  set width [expr {$staging ? $stage_keepout : $pin_keepout}]
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
-    set left [expr {[$box xMin] - [dbu $pin_keepout]}]
+    set left [expr {[$box xMin] - [dbu $width]}]
     set right [$box xMin]
   } else {
     set left [$box xMax]
-    set right [expr {[$box xMax] + [dbu $pin_keepout]}]
+    set right [expr {[$box xMax] + [dbu $width]}]
   }
   set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
-  $blockage setSoft
+  if {!$staging} {
+    $blockage setSoft
+  }
 }
 
 # PINS

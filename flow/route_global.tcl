@@ -48,15 +48,17 @@ proc route_overflow {log} {
 
 
 # GLOBAL ROUTE
-# The first layout's route ended its 30 extra iterations with an overflow of 204 out of 2.9
-# million used tracks, from 9,513 after two. Such a remainder is left to the detailed router,
-# and anything above 500 stops the stage.
+# Every fifth extra iteration writes its congestion report, so that a run that does not
+# converge shows where it stands. The first layout's route ended its 30 extra iterations
+# with an overflow of 204 out of 2.9 million used tracks, from 9,513 after two. Such a
+# remainder is left to the detailed router, and anything above 500 stops the stage.
 set overflow_limit 500
 pin_access
 utl::teeStringBegin
 global_route \
   -congestion_iterations 30 \
   -congestion_report_file $reports_dir/congestion.rpt \
+  -congestion_report_iter_step 5 \
   -allow_congestion \
   -verbose
 set overflow [route_overflow [utl::teeStringEnd]]
