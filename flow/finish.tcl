@@ -24,8 +24,8 @@ set dbu [$block getDbUnitsPerMicron]
 # FILL
 # The deck wants every row filled. Decap cells are left out, because after routing they
 # can break the spacing to wires. Each filler joins the domain of the region that holds it.
-# The placement blockages in front of the staging banks are taken off first, so that their
-# rows are filled too.
+# The soft blockages in front of the macro pin edges are taken off first, so that their rows
+# are filled too.
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }

@@ -277,33 +277,24 @@ foreach name $tags {
 
 # KEEP-OUTS
 # A soft blockage in front of each pin edge keeps global placement out, so that the hold
-# buffers of the macro inputs (about five each) find room there later.
-# The staging banks have a pin on every M4 track of two 12.3 um spans (read and write
-# data), and placement packed the stage buffer's cells against them. In runs r3 and r4
-# global routing overflowed most in the 25 um in front of those edges. Each staging bank
-# gets a hard blockage of 10 um instead, a channel free of cell pins where the escapes fan
-# out. Placement and every legalization keep out of it, and the finish stage takes it off
-# before fill.
+# buffers of the macro inputs (about five each) find room there later. Run r5 gave the
+# staging banks hard blockages of 10 um instead: the end caps that tapcell puts at the row
+# ends inside them failed the detailed placer's row check (DPL-0033), so they stay soft.
 set pin_keepout 5.0
-set stage_keepout 10.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set staging [expr {[[$inst getMaster] getName] eq "fakeram7_64x256"}]
-  set width [expr {$staging ? $stage_keepout : $pin_keepout}]
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
-    set left [expr {[$box xMin] - [dbu $width]}]
+    set left [expr {[$box xMin] - [dbu $pin_keepout]}]
     set right [$box xMin]
   } else {
     set left [$box xMax]
-    set right [expr {[$box xMax] + [dbu $width]}]
+    set right [expr {[$box xMax] + [dbu $pin_keepout]}]
   }
   set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
-  if {!$staging} {
-    $blockage setSoft
-  }
+  $blockage setSoft
 }
 
 # PINS
