@@ -17,7 +17,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The logic takes about 40% of the free core. At a density of 0.6 the stage buffer packed into
 # one cluster in the middle of the north channel, the worst spot of the first layout's global
 # route, so the target is 0.5.
+# Placement stops at an overflow of 0.05, not the default 0.1. In run r5, 16,000 cells still
+# lay over the macros when it stopped at 0.1, the legalizer moved them by 5.8 um on average
+# (100 um at most) and packed them against the macro edges, wire length grew by 17%, and
+# setup fell from -3.5 ps to -878 ps before repair.
 global_placement \
+  -overflow 0.05 \
   -timing_driven \
   -routability_driven \
   -density 0.50 \
