@@ -21,6 +21,20 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # lay over the macros when it stopped at 0.1, the legalizer moved them by 5.8 um on average
 # (100 um at most) and packed them against the macro edges, wire length grew by 17%, and
 # setup fell from -3.5 ps to -878 ps before repair.
+# The placer works one power domain's region at a time, and within a region it sees only the
+# fixed cells of that region's group. The macros belong to no group, so in runs r5 and r6 it
+# left 15,700 cells over them, which the legalizer then packed against the macro edges (wire
+# length +11 to +17%) and global routing overflowed there. Each macro joins the group of its
+# domain for the placement alone.
+set block [ord::get_db_block]
+set joined {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+    set domain [expr {[string match $engine_pattern [$inst getName]] ? "PD_ENG" : "PD_AON"}]
+    [$block findGroup $domain] addInst $inst
+    lappend joined $inst
+  }
+}
 global_placement \
   -overflow 0.05 \
   -timing_driven \
@@ -29,6 +43,9 @@ global_placement \
   -pad_left 1 \
   -pad_right 1
 
+foreach inst $joined {
+  [$inst getGroup] removeInst $inst
+}
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
