@@ -183,6 +183,22 @@ proc sink_domain {inst} {
   return [instance_domain $inst]
 }
 
+# The net that a new cell drives, else the first net on any of its pins, else NULL. A cell
+# without a Y pin, or with nothing on it, must not stop the stage: runs r6b and r7 stopped
+# here with "invalid command name NULL".
+proc cell_net {inst} {
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    return [$output getNet]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 proc branch_domain {net} {
   global branch_memo
   set name [$net getName]
@@ -196,7 +212,8 @@ proc branch_domain {net} {
     }
     set inst [$iterm getInst]
     if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
-      set output [[$inst findITerm Y] getNet]
+      set output [$inst findITerm Y]
+      set output [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
       if {$output ne "NULL" && [branch_domain $output] ne "PD_ENG"} {
         set domain PD_AON
       }
@@ -217,15 +234,19 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
+set unconnected {}
 foreach inst $new_cells {
-  set net [[$inst findITerm Y] getNet]
+  set net [cell_net $inst]
   if {$net eq "NULL"} {
-    set net [[$inst findITerm A] getNet]
+    lappend unconnected "[$inst getName] ([[$inst getMaster] getName])"
+    set domain [instance_domain $inst]
+  } else {
+    set domain [branch_domain $net]
   }
-  set domain [branch_domain $net]
   [$block findGroup $domain] addInst $inst
   dict incr tree_cells $domain
 }
+puts "cts: [llength $unconnected] new cells with no net joined the domain of their place: $unconnected"
 legalize
 
 # TIMING REPAIR
