@@ -30,7 +30,10 @@ set dbu [$block getDbUnitsPerMicron]
 # M1 holds the cell pins and rails and is reached only for pin access. M8 and M9 carry the
 # supplies alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.10
+set_global_routing_layer_adjustment M2 0.0
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M6 0.0
 
 # The overflow is the last figure of the router's final congestion table.
 proc route_overflow {log} {
