@@ -30,6 +30,10 @@ set dbu [$block getDbUnitsPerMicron]
 # M1 holds the cell pins and rails and is reached only for pin access. M8 and M9 carry the
 # supplies alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
+# Nine tenths of the overflow in every run was on the horizontal layers, round the staging
+# banks, whose pins fill every M4 track of their data spans. On run r7's tree database a
+# reserve of 0.25 on every layer left an overflow of 10,087 after five extra iterations; with
+# no reserve on M2, M4 and M6 and 0.10 on the vertical layers it was 30, and 0 after ten.
 set_global_routing_layer_adjustment M2-M7 0.10
 set_global_routing_layer_adjustment M2 0.0
 set_global_routing_layer_adjustment M4 0.0
@@ -83,11 +87,19 @@ set repair_cells [assign_new_cells]
 set supplies [connect_supplies]
 legalize
 check_placement -verbose
-utl::teeStringBegin
+# The incremental route prints no congestion table (run r7 stopped here), so the figure
+# after repair is the number of route guides that the router marks congested.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair.rpt
-set overflow_after [route_overflow [utl::teeStringEnd]]
+set overflow_after 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide isCongested]} {
+      incr overflow_after
+    }
+  }
+}
 if {$overflow_after > $overflow_limit} {
-  error "global route after repair left an overflow of $overflow_after, over $overflow_limit"
+  error "global route after repair left $overflow_after congested guides, over $overflow_limit"
 }
 
 # ANTENNAS
@@ -209,7 +221,7 @@ foreach domain {PD_AON PD_ENG} supply [list $aon_supply $engine_supply] {
   puts $report [format "%-36s %12d" "Instances on $supply" [dict get $supplies $domain]]
 }
 puts $report [format "%-36s %12d" "Overflow, first route" $overflow]
-puts $report [format "%-36s %12d" "Overflow, after repair" $overflow_after]
+puts $report [format "%-36s %12d" "Congested guides, after repair" $overflow_after]
 puts $report [format "%-36s %12.1f" "Setup WNS, slow (ps)" [sta::worst_slack -corner slow -max]]
 puts $report [format "%-36s %12.1f" "Setup TNS, slow (ps)" [sta::total_negative_slack -corner slow -max]]
 puts $report [format "%-36s %12.1f" "Hold WNS, fast (ps)" [sta::worst_slack -corner fast -min]]
