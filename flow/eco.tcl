@@ -41,6 +41,9 @@ foreach inst [$block getInsts] {
 }
 
 # EDITS
+# Both routers take their layers from set_routing_layers (DRT-0509 for the old options of
+# detailed_route), as in the routing stages.
+set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 if {$::env(ECO_TCL) ne ""} {
   source $::env(ECO_TCL)
@@ -112,8 +115,6 @@ foreach inst [concat $changed $moved] {
 }
 global_route -end_incremental
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports_dir/eco_drc.rpt \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]

@@ -13,9 +13,9 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+# The router takes its layers from set_routing_layers (DRT-0509 for the old options).
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports_dir/droute_drc.rpt \
   -drc_report_iter_step 5 \
   -save_guide_updates \
