@@ -28,9 +28,10 @@ A script read ``5_scan.odb`` (global placement with the chains stitched) and cou
 inside a macro's outline: 15,944, from 424 over the base macro to 2,612 over one staging bank (2,450, 2,612, 2,414
 and 2,545 over the four staging banks, 1,294, 1,269 and 1,486 over the cursor macros, 738 over the byte-count macro
 and 712 over the tag macro). The same count on the CI run of the next commit, whose flow is the same, gave the same picture (2,375 to 2,481
-over each staging bank). Global placement stops at an overflow of 0.1 by default, and these cells are that overflow:
-the legalizer then moves them to the nearest free sites, which are the rows along the macro edges, the pin edges
-among them. That is where global routing overflowed most in r3 and r4 (see "Global-route trials on r3 and run r4").
+over each staging bank). Global placement stops at an overflow of 0.1 by default, and the first reading was that
+these cells are that overflow. Run r6 tested it and found it wrong: at an overflow of 0.05 as many cells (15,744) lay
+over the macros (see "Run r6"). Whatever leaves them there, the legalizer moves them to the nearest free sites, which
+are the rows along the macro edges, the pin edges among them. That is where global routing overflowed most in r3 and r4 (see "Global-route trials on r3 and run r4").
 747 cells also lay inside the hard blockages after global placement, so the hard blockage did not keep global
 placement out either.
 
@@ -40,7 +41,7 @@ Fixes that followed
 - ``cf3b638``: the staging banks' keep-outs are soft 5 um blockages again, as for the other macros.
 - ``9e240e2``: global placement stops at an overflow of 0.05.
 
-Both went into the next run together, and a second run of ``cf3b638`` alone (default overflow) ran beside it on the
-other half of the machine, so that the effect of the overflow target is read from the same floorplan.
+Both went into the next run, r6, and a second run of ``cf3b638`` alone (default overflow, its own synthesis) ran
+beside it on the other half of the machine.
 
 Not run: the tree, routing and sign-off on r5's database, which was not written.

@@ -5,6 +5,9 @@ Each row is one run of the flow. Figures are from that run's own reports. WNS an
 corner in ``func`` mode, hold the worst hold slack at the fast corner, overflow the global-route overflow, and area the
 standard-cell area.
 
+RTL freeze is at commit ``82748a1``: runs r3 to r7 all used its RTL, and a later change to ``rtl/`` needs a reason
+from a report, a review row or a failing test.
+
 .. list-table::
    :header-rows: 1
 
@@ -98,3 +101,63 @@ standard-cell area.
      - not run
      - 16,199 placed, 17,969 after the tree
      - Select copies and a lower placement density
+   * - r3 trials
+     - tree database of r3
+     - global route only, outside make
+     - -273 (0.25, 3 iterations) to -1,023, before repair
+     - not read
+     - not run
+     - 17,057 (0.25, 3 iterations); 0 (0.10, 30 iterations)
+     - not run
+     - not read
+     - Global-route trials on r3 and run r4
+   * - r4
+     - RTL and synthesis of r3, flow of the column clearing (working tree, later ``0d62688``)
+     - clock tree; global route stopped at its sixth extra iteration
+     - -3.1 after placement, -46.9 after the tree
+     - not read
+     - +1.8 after the tree
+     - 45,285 after five extra iterations
+     - not run
+     - utilization 49.34% placed, 52.54% after the tree
+     - Global-route trials on r3 and run r4
+   * - r5
+     - ``0d62688``
+     - detailed placement, stopped by its row check
+     - -3.5 after global placement, -877.9 after legalization, -115.9 after repair
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - Run r5: hard keep-outs, and cells left over the macros
+   * - r6
+     - ``9e240e2``
+     - clock tree; global route stopped in its extra iterations
+     - -3.6 after placement, -40.1 after the tree
+     - 0.0 after placement, -1.9 after the tree
+     - -5.5 after the tree
+     - 69,604 (0.25, 5 iterations); 7,783 (no reserve on M2, M4, M6; 20 iterations)
+     - not run
+     - utilization 49.41% placed
+     - Run r6: the placer does not see the macros
+   * - r6b
+     - ``cf3b638``
+     - clock tree, stopped by a script fault
+     - -47.4 after placement
+     - -0.1 after placement
+     - not run
+     - not run
+     - not run
+     - utilization 49.36% placed
+     - Run r6: the placer does not see the macros
+   * - r7
+     - ``fc8a8e9``
+     - global route; detailed routing started
+     - +2.2 after placement, -18.1 after the tree
+     - 0.0 after placement, -0.3 after the tree
+     - +8.3 after the tree
+     - 0 (10 extra iterations); setup -140.5 and hold -6.8 after the stage's repair
+     - not run
+     - utilization 49.32% placed, 52.71% after the tree
+     - Run r6: the placer does not see the macros

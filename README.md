@@ -6,20 +6,29 @@ the DMA engine at one beat per cycle, and posts a 32-bit completion per peer. It
 with ten SRAM macros (`TAGS` = 128) and a switchable engine supply. The register port, the base table, the power
 sequencer, the credit counter and the output clamps stay on the always-on supply.
 
-![Placed layout of run r3](runs/r3-placed.png)
+![Placed layout of run r7](runs/r7-placed.png)
 
-Detailed placement of run r3, the latest layout: staging columns at the north-west and north-east corners of the
-engine with the stage buffer between them, tag macro west, cursor and byte-count row south centre, and the always-on
-L along the south and east edges with the base macro upright in its corner.
+Detailed placement of run r7, the latest layout (flow of commit `fc8a8e9`): staging banks at the north-west and
+north-east corners of the engine with the stage buffer between them, tag macro west, cursor and byte-count row south
+centre, and the always-on L along the south and east edges with the base macro upright in its corner. From r7 on the
+engine's cells are spread over the whole engine region; until r6 global placement left about 16,000 of them over the
+macros.
 
 ## Status
 
-The design is not signed off. The flow runs from synthesis through the clock trees under make. Global routing has run
-to its end once (run r2, overflow 204 after 30 extra iterations), but its repair on the detoured routes did not finish
-and no global-route database was saved. The scripts for detailed routing, the ECO repair, fill and GDS have not run on
-any layout yet, so no sign-off run of the whole configuration exists, and every layout, timing, power and netlist check
-of sign-off is open. The table gives each target against the latest measured figure and the run that made it. Open
-items stand in `signoff/pending` with their figures, and the runs are in `runs/`. RTL freeze is not declared.
+The design is not signed off. The flow runs from synthesis through global routing under make, and no layout has been
+detailed-routed to the end yet, so no sign-off run of the whole configuration exists, and every layout, timing, power
+and netlist check of sign-off is open. Global routing overflowed in every run up to r6: the global placer places each
+power domain's region on its own and saw none of the macros, which belong to no domain group, so it left about 16,000
+cells over them, and the legalizer packed them against the macro pin edges where routing then overflowed (records
+"Run r5" and "Run r6" in `runs/`). Commit `a0195af` puts the macros in their groups for global placement. Run r7 on
+that flow placed 1,092 cells over a macro instead of 15,744 and closed the tree at -18.1 ps, and with no reserve on
+the horizontal layers (`b899812`) its global route ended without overflow, at -140.5 ps of setup (record "Run r6").
+The table gives each target against the latest measured figure and the run that made it. Open items stand in
+`signoff/pending` with their figures, and the runs are in `runs/`.
+
+RTL freeze is declared at commit `82748a1`: every run from r3 on used its RTL, and a later change to `rtl/` needs a
+reason from a report, a review row or a failing test.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
@@ -30,12 +39,12 @@ items stand in `signoff/pending` with their figures, and the runs are in `runs/`
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff `--only lock,design,bench,coverage,mutants`, RTL of commit `82748a1` |
 | Coverage | 90% of lines and branches | 99.46% and 98.65% | same run; in CI |
 | Murphi models | no error, no deadlock | 38,147 and 379,108 states, no error | `make model`, commit `bfc0d7d` |
-| `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | +1.4 ps | run r3, detailed placement, RTL of `82748a1` (r2: +0.1 ps) |
-| `clk` setup and hold after the clock tree (flow's own timing) | no negative slack | setup -27.9 ps (slow), hold +4.5 ps (fast) | run r3, tree stage |
-| Global route | no overflow | 204 after 30 extra iterations | run r2 |
+| `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | +2.2 ps (TNS 0) | run r7, detailed placement, flow of `fc8a8e9`, RTL of `82748a1` |
+| `clk` setup and hold after the clock tree (flow's own timing) | no negative slack | setup -18.1 ps (TNS -332.8 ps, slow), hold +8.3 ps (fast) | run r7, tree stage |
+| Global route | no overflow | 0 after 10 extra iterations, 0 congested guides after the repair route; setup -140.5 ps, hold -6.8 ps there | run r7, flow of `b899812` |
 | `clk` and `reg_clk` setup and hold at sign-off, every mode | no negative slack | not run | no routed database yet |
-| SLVT share | at most 25% of cells | 0.5% after the tree | run r3, tree stage report |
-| Utilization | 53% on the final layout | 49.37% after detailed placement, 52.71% after the tree; final not measured | run r3 |
+| SLVT share | at most 25% of cells | 0.5% after the tree | run r7, tree stage report |
+| Utilization | 53% on the final layout | 49.32% after detailed placement, 52.71% after the tree; final not measured | run r7 |
 | Outline | height 1.2 times width | 1.2000 (211.95 x 254.34 um die) | run r2, floorplan check |
 | Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | own check at 1.25 times on an earlier placement: 2.50% (`VDD`), 2.46% (`VDD_ENG`), 2.39% (`VSS`) with the arm strap widened; sign-off not run | `scripts/ir_drop.tcl` run by hand on the 256-tag detailed placement of run place-2, with the strap widening applied to it |
 | Idle standard-cell power | at most 15% of full load | 1.8% on the detailed-placement netlist of a 256-tag build; final not run | own check of commit `31a522d` |
