@@ -1,5 +1,5 @@
 First layout: the staging columns at the engine edges
-====================================================
+=====================================================
 
 This run (r2) took the RTL of ``f4b9974`` (one clock gate per 32 bits of the stage buffer's spare and output
 registers) through the new floorplan of ``232df25`` and the widened ``VDD`` strap along the east arm. Synthesis,

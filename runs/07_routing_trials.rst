@@ -1,5 +1,5 @@
 Global-route trials on r3 and run r4: where the overflow sits
-===========================================================
+=============================================================
 
 Run r3 ended without a global-route figure (see "Select copies and a lower placement density"). Its tree database
 (``7_cts.odb`` of ``82748a1``) was routed again outside make, four times, by a copy of the global-route stage that
