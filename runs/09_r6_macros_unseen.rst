@@ -186,4 +186,39 @@ The first start of ``make route`` stopped at once: ``detailed_route`` no longer 
 ``-top_routing_layer`` (DRT-0509), and ``72af597`` sets the layers with ``set_routing_layers`` in the routing and ECO
 stages instead.
 
+``make final THREADS=14`` with ``72af597`` then ran detailed routing on the global-route database. Pin access took
+about 3 minutes. Each of the first optimization iterations took about 15 minutes at 14 threads and 22 to 27 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Largest kinds (M2, M3, M4)
+   * - 0
+     - 172,679
+     - shorts 25,656, 11,365, 12,627; end-of-line keep-outs 29,268, 13,370, 17,423
+   * - 1
+     - 121,796
+     - shorts 15,206, 8,133, 11,565; end-of-line keep-outs 15,567, 10,499, 17,333
+   * - 2
+     - 121,638
+     - shorts 14,898, 8,123, 11,647; end-of-line keep-outs 14,643, 10,325, 17,947
+
+The third iteration (number 2) removed almost nothing (121,796 to 121,638): the router was not converging, so the run was
+stopped in the fourth, and r7 has no routed database. Most violations are shorts and end-of-line keep-outs on M2 to M4.
+Global routing now reserves nothing on the horizontal layers, so the detailed router has no spare track where the
+stage buffer is dense. The platform's own default is a
+reserve of 0.25 on every layer, and with the macros now in their groups that setting left 10,087 after five extra
+iterations on r7 (against 69,604 on r6): the next run routes globally with the reserve back on M2 and M4 and judges
+it by the global-route overflow and the first detailed-routing iterations together.
+
+.. image:: r7-groute-congestion.png
+
+Routed demand of r7's global route over each 4.32 um bin's tracks on M2 to M7, from the stage's own picture
+(``reports/congestion.png``, drawn again at half size): red is over 90%, orange 67 to 90%. The red areas are the
+channel between the two staging banks, where the stage buffer sits, and the band from bank 1 down to the east edge,
+where the read data runs to the DMA output flops and the east pins. These are where the detailed router has to find
+the tracks that the global router handed out in full.
+
 Not run in this record: the end of detailed routing, the ECO stage, fill, GDS and sign-off.

@@ -152,12 +152,12 @@ from a report, a review row or a failing test.
      - utilization 49.36% placed
      - Run r6: the placer does not see the macros
    * - r7
-     - ``fc8a8e9``
-     - global route; detailed routing started
-     - +2.2 after placement, -18.1 after the tree
+     - ``fc8a8e9`` to the tree, ``b899812`` global route, ``72af597`` detailed route
+     - detailed routing, stopped in its fourth iteration (not converging)
+     - +2.2 after placement, -18.1 after the tree, -140.5 at global route
      - 0.0 after placement, -0.3 after the tree
      - +8.3 after the tree
      - 0 (10 extra iterations); setup -140.5 and hold -6.8 after the stage's repair
-     - not run
+     - 121,638 router violations after three iterations
      - utilization 49.32% placed, 52.71% after the tree
      - Run r6: the placer does not see the macros

@@ -24,6 +24,9 @@ cells over them, and the legalizer packed them against the macro pin edges where
 "Run r5" and "Run r6" in `runs/`). Commit `a0195af` puts the macros in their groups for global placement. Run r7 on
 that flow placed 1,092 cells over a macro instead of 15,744 and closed the tree at -18.1 ps, and with no reserve on
 the horizontal layers (`b899812`) its global route ended without overflow, at -140.5 ps of setup (record "Run r6").
+Its detailed routing did not converge: 121,796 violations after the second iteration and 121,638 after the third,
+mostly shorts and end-of-line keep-outs on M2 to M4, where global routing kept no reserve; the next run puts a
+reserve back on the horizontal layers.
 The table gives each target against the latest measured figure and the run that made it. Open items stand in
 `signoff/pending` with their figures, and the runs are in `runs/`.
 
@@ -50,7 +53,7 @@ reason from a report, a review row or a failing test.
 | Idle standard-cell power | at most 15% of full load | 1.8% on the detailed-placement netlist of a 256-tag build; final not run | own check of commit `31a522d` |
 | Power-down four-state simulation | no output or always-on input unknown, bases kept | passes: 0 unknown outputs, 0 unknown always-on inputs, 18 bases read back; final netlist not run | run r2, detailed-placement netlist |
 | Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the detailed-placement netlists; final netlist not run | run r2 |
-| DRC, LVS, routing, antennas | clean | not run | no routed database yet |
+| DRC, LVS, routing, antennas | clean | detailed routing stopped at 121,638 router violations after three iterations; sign-off not run | run r7, flow of `72af597` |
 
 ## Layout of the repository
 
