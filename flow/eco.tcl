@@ -23,12 +23,17 @@ set_dont_use $dont_use
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
 # PARASITICS
-# The routed layout is extracted with the platform's rules, which give one set for both corners.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/10_eco_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/10_eco_routed.spef
+# The routed layout is extracted with the platform's rules, which give one set for both
+# corners. The extractor needs its process corner named first.
+define_process_corner -ext_model_index 0 X
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
+extract_routed $build_dir/10_eco_routed.spef
 
 set block [ord::get_db_block]
 set slack_before [list [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
@@ -114,13 +119,17 @@ foreach inst [concat $changed $moved] {
   }
 }
 global_route -end_incremental
+# The router repairs what the routing stage left as well, so it stops after the same number
+# of iterations.
 detailed_route \
   -output_drc $reports_dir/eco_drc.rpt \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # REPORTS
-estimate_parasitics -global_routing
+# The slack after the edits is read on the layout extracted again.
+extract_routed $build_dir/10_eco.spef
 set report [open $reports_dir/eco.txt w]
 puts $report [format "%-36s %12s" "Edits" [expr {$::env(ECO_TCL) eq "" ? "timing repair" : [file tail $::env(ECO_TCL)]}]]
 puts $report [format "%-36s %12d" "Changed or new cells" [llength $changed]]

@@ -14,10 +14,16 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 # The router takes its layers from set_routing_layers (DRT-0509 for the old options).
+# Its first three iterations (0 to 2) rip up and route every net again; from iteration 3 on it
+# works only where violations are, with their cost raised each time. In run r7 each of the
+# first iterations took 15 minutes at 14 threads with over 120,000 violations, so the stage
+# stops after DROUTE_END_ITER iterations (8 by default, five of repair) and hands on whatever
+# is left, which sign-off then judges (record "Run r8").
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $reports_dir/droute_drc.rpt \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
   -save_guide_updates \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]

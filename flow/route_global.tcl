@@ -34,8 +34,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # banks, whose pins fill every M4 track of their data spans. On run r7's tree database a
 # reserve of 0.25 on every layer left an overflow of 10,087 after five extra iterations; with
 # no reserve on M2, M4 and M6 and 0.10 on the vertical layers it was 30, and 0 after ten.
-# Detailed routing on that route stalled at 121,638 violations, mostly on M2 to M4, so the
-# reserve on the horizontal layers is still open (record "Run r6").
 set_global_routing_layer_adjustment M2-M7 0.10
 set_global_routing_layer_adjustment M2 0.0
 set_global_routing_layer_adjustment M4 0.0
