@@ -119,11 +119,12 @@ foreach inst [concat $changed $moved] {
   }
 }
 global_route -end_incremental
-# The router repairs what the routing stage left as well, so it stops after the same number
-# of iterations.
+# The router connects the changed nets and also works on whatever the routing stage left, so
+# it stops after ECO_DROUTE_END_ITER iterations (4 by default: the first three rip up and
+# route again the nets of each region that it touches, the fourth repairs).
 detailed_route \
   -output_drc $reports_dir/eco_drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITER) \
+  -droute_end_iter $::env(ECO_DROUTE_END_ITER) \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
 

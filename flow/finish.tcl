@@ -151,6 +151,8 @@ exec klayout -zz -r $stream_script >@ stdout 2>@ stderr
 write_picture $build_dir/final.def $reports_dir/final.png
 
 # EXTRACTION AND TIMING
+# The extractor needs its process corner named first.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef -corner slow $build_dir/final.spef

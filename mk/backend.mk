@@ -5,9 +5,12 @@ THREADS ?= 8
 
 BACKEND_STAMPS := $(FLOW_BUILD)/stamps
 
-# Detailed routing, in its own stage and in the ECO, stops after this many iterations.
+# Detailed routing stops after DROUTE_END_ITER iterations in its own stage and after
+# ECO_DROUTE_END_ITER in the ECO.
 DROUTE_END_ITER ?= 8
-export DROUTE_END_ITER
+ECO_DROUTE_END_ITER ?= 4
+export DROUTE_END_ITER ECO_DROUTE_END_ITER
+
 BACKEND_COMMON := flow/common.tcl flow/legalize.tcl
 
 .PHONY: cts route route-global final views eco
@@ -29,7 +32,7 @@ $(BACKEND_STAMPS)/route_detail: $(FLOW_BUILD)/8_groute.odb FORCE
 	$(call flow_stamp,$(BACKEND_COMMON) flow/route_detail.tcl $(FLOW_BUILD)/8_groute.odb,DROUTE_END_ITER=$(DROUTE_END_ITER))
 
 $(BACKEND_STAMPS)/eco: $(FLOW_BUILD)/9_droute.odb FORCE
-	$(call flow_stamp,$(BACKEND_COMMON) flow/eco.tcl $(FLOW_BUILD)/9_droute.odb $(FLOW_SDC) $(ECO_TCL),SDC=$(FLOW_SDC) ECO_TCL=$(ECO_TCL) DROUTE_END_ITER=$(DROUTE_END_ITER))
+	$(call flow_stamp,$(BACKEND_COMMON) flow/eco.tcl $(FLOW_BUILD)/9_droute.odb $(FLOW_SDC) $(ECO_TCL),SDC=$(FLOW_SDC) ECO_TCL=$(ECO_TCL) ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER))
 
 $(BACKEND_STAMPS)/finish: $(FLOW_BUILD)/10_eco.odb FORCE
 	$(call flow_stamp,$(BACKEND_COMMON) flow/finish.tcl $(FLOW_BUILD)/10_eco.odb $(FLOW_SDC),SDC=$(FLOW_SDC))
