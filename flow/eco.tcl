@@ -119,9 +119,10 @@ foreach inst [concat $changed $moved] {
   }
 }
 global_route -end_incremental
-# The router connects the changed nets and also works on whatever the routing stage left, so
-# it stops after ECO_DROUTE_END_ITER iterations (4 by default: the first three rip up and
-# route again the nets of each region that it touches, the fourth repairs).
+# The router connects the nets whose wires were taken off. Each later iteration would also
+# rip up and route again every region that holds a violation that the routing stage left,
+# which took 15 minutes an iteration in run r8, so the ECO route stops after
+# ECO_DROUTE_END_ITER iterations (1 by default: the connection of the opened nets alone).
 detailed_route \
   -output_drc $reports_dir/eco_drc.rpt \
   -droute_end_iter $::env(ECO_DROUTE_END_ITER) \
