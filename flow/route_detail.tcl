@@ -15,10 +15,12 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 # The router takes its layers from set_routing_layers (DRT-0509 for the old options).
 # Its first three iterations (0 to 2) rip up and route every net again; from iteration 3 on it
-# works only where violations are, with their cost raised each time. In run r7 each of the
-# first iterations took 15 minutes at 14 threads with over 120,000 violations, so the stage
-# stops after DROUTE_END_ITER iterations (8 by default, five of repair) and hands on whatever
-# is left, which sign-off then judges (record "Run r8").
+# works only where violations are, with their cost raised each time. On the global route of
+# run r7, iterations 0 to 2 took 15 minutes each at 14 threads and left 121,638 violations,
+# and iteration 3 had taken them only to 114,664 after 70% of its 30 minutes (record "Run
+# r8"). The layout does not route clean on that placement, so the stage stops after
+# DROUTE_END_ITER iterations (1 by default) and hands on what is left, so that the rest of
+# the flow and sign-off run on a whole layout. The bound goes up once a placement routes.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $reports_dir/droute_drc.rpt \

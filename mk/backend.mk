@@ -7,7 +7,7 @@ BACKEND_STAMPS := $(FLOW_BUILD)/stamps
 
 # Detailed routing stops after DROUTE_END_ITER iterations in its own stage and after
 # ECO_DROUTE_END_ITER in the ECO.
-DROUTE_END_ITER ?= 8
+DROUTE_END_ITER ?= 1
 ECO_DROUTE_END_ITER ?= 1
 export DROUTE_END_ITER ECO_DROUTE_END_ITER
 
