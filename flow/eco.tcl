@@ -119,10 +119,10 @@ foreach inst [concat $changed $moved] {
   }
 }
 global_route -end_incremental
-# The router connects the nets whose wires were taken off. Each later iteration would also
-# rip up and route again every region that holds a violation that the routing stage left,
-# which took 15 minutes an iteration in run r8, so the ECO route stops after
-# ECO_DROUTE_END_ITER iterations (1 by default: the connection of the opened nets alone).
+# The router connects the nets whose wires were taken off in its iteration 0. Each later
+# iteration also rips up and routes again every region that holds a violation that the
+# routing stage left, at 13 to 15 minutes an iteration on run r8's layout. The router runs
+# iterations 0 to ECO_DROUTE_END_ITER (1 by default, so two).
 detailed_route \
   -output_drc $reports_dir/eco_drc.rpt \
   -droute_end_iter $::env(ECO_DROUTE_END_ITER) \

@@ -5,8 +5,9 @@ THREADS ?= 8
 
 BACKEND_STAMPS := $(FLOW_BUILD)/stamps
 
-# Detailed routing stops after DROUTE_END_ITER iterations in its own stage and after
-# ECO_DROUTE_END_ITER in the ECO.
+# The detailed router runs its iterations 0 to DROUTE_END_ITER in its own stage and 0 to
+# ECO_DROUTE_END_ITER in the ECO (the option -droute_end_iter names the last iteration, so a
+# value of 1 gives two iterations, as run r8 showed).
 DROUTE_END_ITER ?= 1
 ECO_DROUTE_END_ITER ?= 1
 export DROUTE_END_ITER ECO_DROUTE_END_ITER
