@@ -94,7 +94,7 @@ set rowless_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach blockage $rowless {
   set box [$blockage getBBox]
-  set rowless_area [expr {$rowless_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  set rowless_area [expr {$rowless_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
 }
 puts [format "place_global: %d blockages over %.1f um2 of the engine's boxes without rows" \
   [llength $rowless] $rowless_area]
