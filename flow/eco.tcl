@@ -53,7 +53,11 @@ global_route -start_incremental
 if {$::env(ECO_TCL) ne ""} {
   source $::env(ECO_TCL)
 } else {
-  repair_timing -setup -setup_margin 0
+  # Rebuffering builds each new net's tree from its global route, and after detailed routing
+  # the saved guides of some nets no longer reach every pin: in run r8 the setup repair
+  # stopped at once with RSZ-0074 (route to 1 of 37 pins of a placement buffer's net). The
+  # setup repair therefore sizes, swaps and clones without new buffers.
+  repair_timing -setup -setup_margin 0 -skip_buffering
   repair_timing -hold -hold_margin 10
 }
 set new_cells [assign_new_cells]
