@@ -49,16 +49,31 @@ foreach inst [$block getInsts] {
 # Both routers take their layers from set_routing_layers (DRT-0509 for the old options of
 # detailed_route), as in the routing stages.
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The repair builds the parasitics of each net that it changes from the net's global route.
+# The guides that the detailed router saved no longer reach every pin of some nets: in run
+# r8 the setup repair stopped at its first move with RSZ-0074 (route to 1 of 37 pins of a
+# placement buffer's net), with and without rebuffering. So the nets are routed globally
+# again first, with the global-route stage's layer setting; the wires stay as they are.
+set_global_routing_layer_adjustment M2-M7 0.10
+set_global_routing_layer_adjustment M2 0.0
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M6 0.0
+global_route -congestion_iterations 30 -allow_congestion
 global_route -start_incremental
+set repair_error ""
 if {$::env(ECO_TCL) ne ""} {
   source $::env(ECO_TCL)
 } else {
-  # Rebuffering builds each new net's tree from its global route, and after detailed routing
-  # the saved guides of some nets no longer reach every pin: in run r8 the setup repair
-  # stopped at once with RSZ-0074 (route to 1 of 37 pins of a placement buffer's net). The
-  # setup repair therefore sizes, swaps and clones without new buffers.
-  repair_timing -setup -setup_margin 0 -skip_buffering
-  repair_timing -hold -hold_margin 10
+  # A repair that stops on an error keeps the changes made until then, which are legalized
+  # and routed as any other; the report gives the error.
+  if {[catch {repair_timing -setup -setup_margin 0} message]} {
+    set repair_error "setup: $message"
+    puts "WARNING: setup repair stopped: $message"
+  }
+  if {[catch {repair_timing -hold -hold_margin 10} message]} {
+    append repair_error " hold: $message"
+    puts "WARNING: hold repair stopped: $message"
+  }
 }
 set new_cells [assign_new_cells]
 set supplies [connect_supplies]
@@ -78,6 +93,7 @@ foreach inst [$block getInsts] {
 if {[llength $changed] == 0} {
   set report [open $reports_dir/eco.txt w]
   puts $report [format "%-36s %12s" "Edits" "none"]
+  puts $report [format "%-36s %s" "Repair stopped by" [expr {$repair_error eq "" ? "nothing" : $repair_error}]]
   puts $report [format "%-36s %12.1f" "Setup WNS, slow (ps)" [lindex $slack_before 0]]
   puts $report [format "%-36s %12.1f" "Hold WNS, fast (ps)" [lindex $slack_before 1]]
   puts $report [format "%-36s %12d" "Run time (s)" [expr {[clock seconds] - $start}]]
@@ -139,6 +155,7 @@ extract_routed $build_dir/10_eco.spef
 set report [open $reports_dir/eco.txt w]
 puts $report [format "%-36s %12s" "Edits" [expr {$::env(ECO_TCL) eq "" ? "timing repair" : [file tail $::env(ECO_TCL)]}]]
 puts $report [format "%-36s %12d" "Changed or new cells" [llength $changed]]
+puts $report [format "%-36s %s" "Repair stopped by" [expr {$repair_error eq "" ? "nothing" : $repair_error}]]
 puts $report [format "%-36s %12d" "Moved cells" [llength $moved]]
 puts $report [format "%-36s %12d" "Rerouted nets" [dict size $rerouted]]
 foreach domain {PD_AON PD_ENG} {
