@@ -49,21 +49,23 @@ foreach inst [$block getInsts] {
 # Both routers take their layers from set_routing_layers (DRT-0509 for the old options of
 # detailed_route), as in the routing stages.
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The repair builds the parasitics of each net that it changes from the net's global route.
-# The guides that the detailed router saved no longer reach every pin of some nets: in run
-# r8 the setup repair stopped at its first move with RSZ-0074 (route to 1 of 37 pins of a
-# placement buffer's net), with and without rebuffering. So the nets are routed globally
-# again first, with the global-route stage's layer setting; the wires stay as they are.
-set_global_routing_layer_adjustment M2-M7 0.10
-set_global_routing_layer_adjustment M2 0.0
-set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M6 0.0
-global_route -congestion_iterations 30 -allow_congestion
-global_route -start_incremental
 set repair_error ""
 if {$::env(ECO_TCL) ne ""} {
+  global_route -start_incremental
   source $::env(ECO_TCL)
 } else {
+  # The repair builds the parasitics of each net that it changes from the net's global
+  # route. With the guides that the detailed router saved, the setup repair of run r8 stopped
+  # at its first move with RSZ-0074 (route to 1 of 37 pins of a placement buffer's net), with
+  # and without rebuffering, so the nets are routed globally again first, with the
+  # global-route stage's layer setting; the wires stay as they are. On r8 the repair stopped
+  # the same way on the same net after that too (record "Run r8").
+  set_global_routing_layer_adjustment M2-M7 0.10
+  set_global_routing_layer_adjustment M2 0.0
+  set_global_routing_layer_adjustment M4 0.0
+  set_global_routing_layer_adjustment M6 0.0
+  global_route -congestion_iterations 30 -allow_congestion
+  global_route -start_incremental
   # A repair that stops on an error keeps the changes made until then, which are legalized
   # and routed as any other; the report gives the error.
   if {[catch {repair_timing -setup -setup_margin 0} message]} {
@@ -117,6 +119,8 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # REROUTE
+# On run r8's layout (121,796 router violations left), this route ended its first iteration
+# with "checkConnectivity break, net dma_data[51]", on nets that the repair had not touched.
 # The wires of every net on a changed or moved cell are taken off, so that the detailed
 # router connects them afresh.
 set moved {}
