@@ -55,16 +55,11 @@ if {$::env(ECO_TCL) ne ""} {
   source $::env(ECO_TCL)
 } else {
   # The repair builds the parasitics of each net that it changes from the net's global
-  # route. With the guides that the detailed router saved, the setup repair of run r8 stopped
-  # at its first move with RSZ-0074 (route to 1 of 37 pins of a placement buffer's net), with
-  # and without rebuffering, so the nets are routed globally again first, with the
-  # global-route stage's layer setting; the wires stay as they are. On r8 the repair stopped
-  # the same way on the same net after that too (record "Run r8").
-  set_global_routing_layer_adjustment M2-M7 0.10
-  set_global_routing_layer_adjustment M2 0.0
-  set_global_routing_layer_adjustment M4 0.0
-  set_global_routing_layer_adjustment M6 0.0
-  global_route -congestion_iterations 30 -allow_congestion
+  # route. On run r8's layout the setup repair stopped at its first move with RSZ-0074 (route
+  # to 1 of 37 pins of a placement buffer's net), with and without rebuffering, and also after
+  # a fresh global route of every net; that fresh route gave every net new guides, and the ECO
+  # route then reported millions of violations in its first iteration and stopped on broken
+  # connections (record "Run r8"). The stage keeps the saved guides.
   global_route -start_incremental
   # A repair that stops on an error keeps the changes made until then, which are legalized
   # and routed as any other; the report gives the error.
@@ -119,8 +114,6 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # REROUTE
-# On run r8's layout (121,796 router violations left), this route ended its first iteration
-# with "checkConnectivity break, net dma_data[51]", on nets that the repair had not touched.
 # The wires of every net on a changed or moved cell are taken off, so that the detailed
 # router connects them afresh.
 set moved {}
