@@ -57,9 +57,10 @@ if {$::env(ECO_TCL) ne ""} {
   # The repair builds the parasitics of each net that it changes from the net's global
   # route. On run r8's layout the setup repair stopped at its first move with RSZ-0074 (route
   # to 1 of 37 pins of a placement buffer's net), with and without rebuffering, and also after
-  # a fresh global route of every net; that fresh route gave every net new guides, and the ECO
-  # route then reported millions of violations in its first iteration and stopped on broken
-  # connections (record "Run r8"). The stage keeps the saved guides.
+  # a call of global_route ahead of it (which printed no routing report). In that last try the
+  # ECO route then counted millions of violations in its first iteration and stopped on broken
+  # connections, for a cause not yet found (record "Run r8"). The stage keeps the saved
+  # guides and no longer calls global_route first.
   global_route -start_incremental
   # A repair that stops on an error keeps the changes made until then, which are legalized
   # and routed as any other; the report gives the error.
