@@ -35,6 +35,70 @@ foreach inst [$block getInsts] {
     lappend joined $inst
   }
 }
+# In a region, the placer counts every site in the bounding box of the region's boxes as free:
+# it reads no rows there, only blockages and the group's fixed cells. So the column between
+# bank 1 and the east arm, which has no rows, took about half its area in cells in run r7,
+# and the legalizer moved them to the nearest rows: the strip in front of bank 1's pins and
+# the area below bank 1 went from about 35% to over 100% of cell area there, and held most of
+# the detailed router's violations (record "Run r8"). Every part of the engine's boxes that no
+# row covers is a placement blockage for global placement alone.
+proc rowless_blockages {domain} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [lmap row [$block getRows] {$row getBBox}]
+  set blockages {}
+  foreach box [[$block findRegion $domain] getBoundaries] {
+    set xl [$box xMin]
+    set xh [$box xMax]
+    # Free x spans of each band of one row height, bands with equal spans merged
+    set open {}
+    set open_bottom [$box yMin]
+    set bands {}
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      lappend bands $y
+    }
+    foreach y [concat $bands [list [$box yMax]]] {
+      set spans {}
+      if {$y < [$box yMax]} {
+        set covered {}
+        foreach row $rows {
+          if {[$row yMin] <= $y && [$row yMax] > $y && [$row xMax] > $xl && [$row xMin] < $xh} {
+            lappend covered [list [expr {max([$row xMin], $xl)}] [expr {min([$row xMax], $xh)}]]
+          }
+        }
+        set x $xl
+        foreach span [lsort -integer -index 0 $covered] {
+          lassign $span left right
+          if {$left > $x} {
+            lappend spans [list $x $left]
+          }
+          set x [expr {max($x, $right)}]
+        }
+        if {$x < $xh} {
+          lappend spans [list $x $xh]
+        }
+      }
+      if {$spans ne $open} {
+        foreach span $open {
+          lappend blockages [odb::dbBlockage_create $block [lindex $span 0] $open_bottom [lindex $span 1] $y]
+        }
+        set open $spans
+        set open_bottom $y
+      }
+    }
+  }
+  return $blockages
+}
+set rowless [rowless_blockages PD_ENG]
+set rowless_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach blockage $rowless {
+  set box [$blockage getBBox]
+  set rowless_area [expr {$rowless_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+}
+puts [format "place_global: %d blockages over %.1f um2 of the engine's boxes without rows" \
+  [llength $rowless] $rowless_area]
+
 global_placement \
   -overflow 0.05 \
   -timing_driven \
@@ -45,6 +109,9 @@ global_placement \
 
 foreach inst $joined {
   [$inst getGroup] removeInst $inst
+}
+foreach blockage $rowless {
+  odb::dbBlockage_destroy $blockage
 }
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
