@@ -205,8 +205,10 @@ about 3 minutes. Each of the first optimization iterations took about 15 minutes
      - 121,638
      - shorts 14,898, 8,123, 11,647; end-of-line keep-outs 14,643, 10,325, 17,947
 
-The third iteration (number 2) removed almost nothing (121,796 to 121,638): the router was not converging, so the run was
-stopped in the fourth, and r7 has no routed database. Most violations are shorts and end-of-line keep-outs on M2 to M4.
+The third iteration (number 2) removed almost nothing (121,796 to 121,638), and the run was stopped in the fourth,
+and r7 has no routed database. Calling that "not converging" was early: iterations 0 to 2 of the router rip up and
+route every net again, and its repair of violations only starts with iteration 3 (record "Run r8", which ran iteration
+3 on the same route). Most violations are shorts and end-of-line keep-outs on M2 to M4.
 Global routing now reserves nothing on the horizontal layers, so the detailed router has no spare track where the
 stage buffer is dense. The platform's own default is a
 reserve of 0.25 on every layer, and with the macros now in their groups that setting left 10,087 after five extra

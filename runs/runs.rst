@@ -153,7 +153,7 @@ from a report, a review row or a failing test.
      - Run r6: the placer does not see the macros
    * - r7
      - ``fc8a8e9`` to the tree, ``b899812`` global route, ``72af597`` detailed route
-     - detailed routing, stopped in its fourth iteration (not converging)
+     - detailed routing, stopped in its fourth iteration, the router's first repair iteration (record "Run r8")
      - +2.2 after placement, -18.1 after the tree, -140.5 at global route
      - 0.0 after placement, -0.3 after the tree
      - +8.3 after the tree

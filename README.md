@@ -89,3 +89,10 @@ kit of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `make model` needs
 
 Every stage saves its database in the build folder, and a stage runs again only when the content of its inputs or
 settings changes. `THREADS` sets the thread count of every tool (CI uses 14), and `FLOW_BUILD` the build folder.
+The detailed router runs its iterations 0 to `DROUTE_END_ITER` (default 1) in `make route` and 0 to
+`ECO_DROUTE_END_ITER` (default 1) in the ECO. `ECO_TCL` names a file of ECO edits to run instead of the timing repair;
+`flow/eco_none.tcl` makes no edit and hands the routed database on unchanged.
+
+Two scripts draw a routed run: `scripts/violation_map.tcl` maps the markers of a router report in 4.32 um bins
+(`VIOLATION_DB`, `VIOLATION_REPORT`, `VIOLATION_PNG`, run by `openroad`), and `scripts/routed_picture.py` draws M2 to
+M7 of a GDS (`klayout -zz -r scripts/routed_picture.py -rd gds=... -rd lyp=... -rd png=...`).
