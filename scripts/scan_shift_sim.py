@@ -11,6 +11,8 @@ import powerdown_sim as gate  # noqa: E402
 
 CHAINS = 18
 SCAN_FLOP = re.compile(r"^SDF")
+SCAN_OUT_GATE = re.compile(r"^AND2x")
+SCAN_MODE = ("scan_mode", None)
 
 
 def read_chains(path):
@@ -59,6 +61,14 @@ def next_stage(design, bit, port):
                 output = instance.pins.get("Y", [])
                 if output and not isinstance(output[0], str):
                     work.append((output[0], inversions + bool(gate.INVERTER.match(instance.master)), depth + 1))
+            elif SCAN_OUT_GATE.match(instance.master) and pin in ("A", "B"):
+                # The flow's gate in front of each scan_out port: an AND with scan_mode, which the
+                # shift bench holds at 1, so the chain passes it uninverted.
+                other = instance.pins.get("B" if pin == "A" else "A", [])
+                output = instance.pins.get("Y", [])
+                if (len(instance.pins) == 3 and other and other[0] == SCAN_MODE
+                        and output and not isinstance(output[0], str)):
+                    work.append((output[0], inversions, depth + 1))
     if len(found) != 1:
         return f"{len(found)} scan loads on {gate.reference(bit).strip()}"
     return found[0]
