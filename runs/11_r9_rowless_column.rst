@@ -123,3 +123,14 @@ of bank 1's pins has gone. Two areas remain: the north channel between the stagi
 and y = 175 um to the north edge, where the stage buffer sits, and an area below bank 1 at about x = 145 to 170 um and
 y = 110 to 145 um, by the DMA output registers. r9 halves the router's count after iteration 1, and the flow now takes
 the blockages (``037da66``). The layout is still far from clean: the remaining two areas are the next attempt's target.
+
+ECO on r9's routed database
+---------------------------
+
+``make eco THREADS=8`` at ``037da66`` beside r8's sign-off: the extraction read setup at -93.8 ps (TNS -12,316.9 ps
+at endpoints, 678 endpoints; r8: -303.4 ps), and the setup repair stopped at its first move with RSZ-0074 again, on
+another net (``net11458``, route to 1 of 3 pins). The hold repair resized one cell and left -2.9 ps. The ECO route's
+iteration 0 then filled the log with marker warnings, and the kernel's out-of-memory killer ended the ECO process at
+27.5 GB. This was without any global-route call ahead of the repair, so the blow-up of r8's third ECO try (record "Run
+r8") does not come from that call. The ECO stage on a routed database with tens of thousands of router violations is
+open.

@@ -161,3 +161,24 @@ from a report, a review row or a failing test.
      - 121,638 router violations after three iterations
      - utilization 49.32% placed, 52.71% after the tree
      - Run r6: the placer does not see the macros
+   * - r8
+     - ``9f4568f`` detailed route on r7's global route, ``1551a95`` ECO (``ECO_TCL=flow/eco_none.tcl``), fill, GDS and
+       ``make signoff``
+     - sign-off, every mode (see the record)
+     - -303.4 extracted (sign-off: -303.4 in ``func`` and ``eng_off`` at SS)
+     - -21.8 (sign-off: 428 endpoints)
+     - -19.1 (sign-off, FF, every mode)
+     - as r7
+     - 121,796 router violations after iterations 0 and 1; sign-off: 972 shorts in LVS
+     - utilization 52.82% final
+     - Run r8: detailed routing on r7's global route, and the first whole sign-off run
+   * - r9
+     - ``12db4dc`` (rowless column blocked for global placement), r7's synthesis and grid
+     - detailed routing (iterations 0 and 1); ECO killed by the kernel for memory
+     - +7.0 after placement, 0.0 after the tree, -5.8 at global route, -93.8 extracted after routing
+     - 0.0 after placement and after the tree, -0.008 at global route
+     - +9.9 after the tree, +5.9 at global route
+     - 0 (9 extra iterations; 2 after five)
+     - 119,024 and 60,135 router violations after iterations 0 and 1
+     - utilization 49.18% placed, 52.47% after the tree
+     - Run r9: the rowless column as a blockage for global placement

@@ -16,17 +16,19 @@ macros.
 
 ## Status
 
-The design is not signed off. The flow runs from synthesis through global routing under make, and no layout has been
-detailed-routed to the end yet, so no sign-off run of the whole configuration exists, and every layout, timing, power
-and netlist check of sign-off is open. Global routing overflowed in every run up to r6: the global placer places each
-power domain's region on its own and saw none of the macros, which belong to no domain group, so it left about 16,000
-cells over them, and the legalizer packed them against the macro pin edges where routing then overflowed (records
-"Run r5" and "Run r6" in `runs/`). Commit `a0195af` puts the macros in their groups for global placement. Run r7 on
-that flow placed 1,092 cells over a macro instead of 15,744 and closed the tree at -18.1 ps, and with no reserve on
-the horizontal layers (`b899812`) its global route ended without overflow, at -140.5 ps of setup (record "Run r6").
-Its detailed routing did not converge: 121,796 violations after the second iteration and 121,638 after the third,
-mostly shorts and end-of-line keep-outs on M2 to M4, where global routing kept no reserve; the next run puts a
-reserve back on the horizontal layers.
+The design is not signed off. The flow runs under make from synthesis to GDS, and run r8 made the first whole
+sign-off run (`make signoff` at commit `1551a95`, record "Run r8" in `runs/`): it took r7's placement through two
+iterations of the detailed router, which left 121,796 violations, then fill and GDS with no repair after routing
+(the ECO stage's repair stops with RSZ-0074 on a routed database, and `flow/eco_none.tcl` was named instead). On that
+layout sign-off's function, logic and most layout checks pass (bench, coverage, mutants, gate simulation, equivalence,
+structure, crossings, placement, grid, macros, antenna, power, corners, parasitics, SDC, constraints and exceptions),
+and DRC, LVS, routing, IR drop, slack, clock slew, electrical limits and the RTL match stay open with their r8 figures
+in `signoff/pending`. The routing misses come from cell density: OpenROAD's global placer reads no rows inside a
+region, so it filled the rowless column beside bank 1 and the legalizer packed those cells in front of bank 1's pins.
+Run r9 blocks the rowless parts of the engine region during global placement (`12db4dc`, now the main line): its tree
+closed at 0.0 ps, its global route at -5.8 ps, and its detailed router's count fell from 121,796 to 60,135 after two
+iterations (record "Run r9"). The north channel between the staging banks and the area below bank 1 still hold most
+of the violations.
 The table gives each target against the latest measured figure and the run that made it. Open items stand in
 `signoff/pending` with their figures, and the runs are in `runs/`.
 
@@ -43,17 +45,18 @@ reason from a report, a review row or a failing test.
 | Coverage | 90% of lines and branches | 99.46% and 98.65% | same run; in CI |
 | Murphi models | no error, no deadlock | 38,147 and 379,108 states, no error | `make model`, commit `bfc0d7d` |
 | `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | +2.2 ps (TNS 0) | run r7, detailed placement, flow of `fc8a8e9`, RTL of `82748a1` |
-| `clk` setup and hold after the clock tree (flow's own timing) | no negative slack | setup -18.1 ps (TNS -332.8 ps, slow), hold +8.3 ps (fast) | run r7, tree stage |
-| Global route | no overflow | 0 after 10 extra iterations, 0 congested guides after the repair route; setup -140.5 ps, hold -6.8 ps there | run r7, flow of `b899812` |
-| `clk` and `reg_clk` setup and hold at sign-off, every mode | no negative slack | not run | no routed database yet |
-| SLVT share | at most 25% of cells | 0.5% after the tree | run r7, tree stage report |
-| Utilization | 53% on the final layout | 49.32% after detailed placement, 52.71% after the tree; final not measured | run r7 |
+| `clk` setup and hold after the clock tree (flow's own timing) | no negative slack | setup 0.0 ps (TNS 0.0 ps, slow, one decimal), hold +9.9 ps (fast) | run r9, tree stage, flow of `12db4dc` |
+| Global route | no overflow | 0 after 9 extra iterations, 0 congested guides after the repair route; setup -5.8 ps, hold +5.9 ps there | run r9, flow of `12db4dc` |
+| `clk` and `reg_clk` setup and hold at sign-off, every mode | no negative slack | setup -303.4 ps at SS in `func` and `eng_off` (428 endpoints), hold -19.1 ps at FF in every mode (18 endpoints); no repair ran after routing | run r8, `make signoff` at `1551a95` |
+| SLVT share | at most 25% of cells | 0.5% of 109,630 cells | run r8, `make check-slvt-final` on its final database |
+| Utilization | 53% on the final layout | 52.8% (window 52.5 to 53.5%) | run r8, `make check-floorplan-final` on its final database |
 | Outline | height 1.2 times width | 1.2000 (211.95 x 254.34 um die) | run r2, floorplan check |
-| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | own check at 1.25 times on an earlier placement: 2.50% (`VDD`), 2.46% (`VDD_ENG`), 2.39% (`VSS`) with the arm strap widened; sign-off not run | `scripts/ir_drop.tcl` run by hand on the 256-tag detailed placement of run place-2, with the strap widening applied to it |
+| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r8: `VDD` passes, `VDD_ENG` 6.01%, `VSS` 8.74% (LVS finds `VDD_ENG` shorted to `VSS` there); own check at 1.25 times on an earlier placement: 2.50% (`VDD`), 2.46% (`VDD_ENG`), 2.39% (`VSS`) | run r8 sign-off; own check by hand on the 256-tag placement of run place-2 |
 | Idle standard-cell power | at most 15% of full load | 1.8% on the detailed-placement netlist of a 256-tag build; final not run | own check of commit `31a522d` |
-| Power-down four-state simulation | no output or always-on input unknown, bases kept | passes: 0 unknown outputs, 0 unknown always-on inputs, 18 bases read back; final netlist not run | run r2, detailed-placement netlist |
-| Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the detailed-placement netlists; final netlist not run | run r2 |
-| DRC, LVS, routing, antennas | clean | detailed routing stopped at 121,638 router violations after three iterations; sign-off not run | run r7, flow of `72af597` |
+| Power-down four-state simulation | no output or always-on input unknown, bases kept | passes on the final netlist: 0 unknown outputs, 0 unknown always-on inputs while isolated, 18 bases read back | run r8, `make check-powerdown` on its final database |
+| Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the final netlists (1,315 samples) | run r8, `make check-reset-x` on its final database |
+| Scan shift | every chain delivers its pattern | 18 of 18 chains on the final netlist with the trace of `828ee9a` (the script before it stopped at each chain's scan_out gate) | run r8 final database, `scripts/scan_shift_sim.py` |
+| DRC, LVS, routing, antennas | clean | 121,796 router violations left (r8), 60,135 (r9); sign-off on r8: DRC and LVS fail (972 shorts, 138 database shapes missing from the GDS), antennas pass (the kit has no antenna rules) | runs r8 and r9 |
 
 ## Layout of the repository
 
