@@ -144,3 +144,41 @@ seconds since the run began:
        ``dma_data`` clamp in the east arm), against 2.4%
    * - clocks (6,542 s)
      - 21 of 24 items: clock slew at TT up to 209.5 ps against 60 ps on 1,799 of 23,576 clock pins in every mode
+   * - routing (7,123 s)
+     - 4 of 50 items: 34,592 shorts and 148,730 rule violations by the router's own check (min area 38,533, corner
+       spacing 31,156, end-of-line keep-out 25,096, short 22,431, and more); 0 of 109,716 signal nets open
+   * - goals
+     - pass (3 of 3: placement rate, read interval, tag reuse from the bench)
+   * - levels, faults
+     - N/A (no hardened block; no fault listed)
+   * - record
+     - error: ``runs/signoff.csv`` has no row for a2a_pull; sign-off writes it with ``--record``, which r8 did not use
+
+The run's last line: ``SIGNOFF FAIL a2a_pull (not signed off): 6 passed; failed: gatesim, equiv, structure, crossings,
+placement, macros, grid, antenna, power, corners, parasitics, sdc, constrained, exceptions, record; open: rtl, routing,
+ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults``. Every failed check
+but ``record`` failed only on its own pending row, which had nothing left under it; ``a876333`` and the commits after
+it remove those rows and add one for ``record``, so that on the same layout the open checks are the eight named. The
+worst setup and hold path of each mode and corner are in ``r8-worst-paths.txt`` (``scripts/worst_paths.py`` on the
+run's timing reports).
+
+Own checks on r8's final database
+---------------------------------
+
+``make signoff`` runs the project's own checks after ``signoff run``. The same targets were also run by hand on the
+final database, with ``OWN_BUILD`` in a folder of their own, while sign-off ran:
+
+- ``check-floorplan-final``: 17 of 17 pass; utilization 52.8% (window 52.5 to 53.5%).
+- ``check-slvt-final``: 0.5% of 109,630 cells are SLVT (limit 25%).
+- ``check-powerdown``: pass, 0 output bits and 0 always-on inputs unknown while isolated, 18 bases read back.
+- ``check-reset-x``: pass on the synthesized and the final netlists (1,315 samples each).
+- ``check-scan-shift``: the simulation delivered all 18 chains, but the check failed on its own trace, which stopped at
+  the AND gate that the flow puts in front of each ``scan_out`` port since ``0e12e3c``. ``828ee9a`` teaches the trace
+  that gate; with it, 18 of 18 chains pass on r8's final netlist, and the fault case (flop 700 of chain 5 bypassed)
+  still fails as it should: "chain 5 delivers after 1265 cycles, inverted, not 1266".
+- ``check-idle-power``: the hand run was stopped, because the target's make chain reached the ECO stage without the
+  run's ``ECO_TCL`` and began to run it again in the shared build folder (stopped before it wrote anything; the stage's
+  stamp was restored). It runs inside ``make signoff``.
+
+What ``make signoff`` itself reported for its own steps when this record was written is in the closing lines of the
+next section.

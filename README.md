@@ -23,7 +23,8 @@ iterations of the detailed router, which left 121,796 violations, then fill and 
 layout sign-off's function, logic and most layout checks pass (bench, coverage, mutants, gate simulation, equivalence,
 structure, crossings, placement, grid, macros, antenna, power, corners, parasitics, SDC, constraints and exceptions),
 and DRC, LVS, routing, IR drop, slack, clock slew, electrical limits and the RTL match stay open with their r8 figures
-in `signoff/pending`. The routing misses come from cell density: OpenROAD's global placer reads no rows inside a
+in `signoff/pending`. r8's verdict line read `SIGNOFF FAIL`: the checks above failed there only on pending rows that
+had nothing left under them, which are now removed, and `record` has no row in `runs/signoff.csv` yet (pending). The routing misses come from cell density: OpenROAD's global placer reads no rows inside a
 region, so it filled the rowless column beside bank 1 and the legalizer packed those cells in front of bank 1's pins.
 Run r9 blocks the rowless parts of the engine region during global placement (`12db4dc`, now the main line): its tree
 closed at 0.0 ps, its global route at -5.8 ps, and its detailed router's count fell from 121,796 to 60,135 after two
