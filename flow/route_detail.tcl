@@ -19,8 +19,9 @@ if {![grt::have_routes]} {
 # run r7, iterations 0 to 2 took 15 minutes each at 14 threads and left 121,638 violations,
 # and iteration 3 had taken them only to 114,664 after 70% of its 30 minutes (record "Run
 # r8"). The layout does not route clean on that placement, so the stage stops after
-# DROUTE_END_ITER iterations (1 by default) and hands on what is left, so that the rest of
-# the flow and sign-off run on a whole layout. The bound goes up once a placement routes.
+# iteration DROUTE_END_ITER (1 by default, so two iterations: the option names the last one)
+# and hands on what is left, so that the rest of the flow and sign-off run on a whole
+# layout. The bound goes up once a placement routes.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $reports_dir/droute_drc.rpt \
