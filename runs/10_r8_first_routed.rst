@@ -20,8 +20,7 @@ own iteration limit and read iteration 3.
 The router repeats itself exactly at a fixed thread count: iterations 0, 1 and 2 gave 172,679, 121,796 and
 121,638 violations, the same figures as in r7, in 14.4, 14.1 and 12.8 minutes. The router's running count in
 iteration 3 read 118,254 at 30% of its regions and 114,664 at 60% and 70%, 21.5 minutes into the iteration. It was
-stopped there: at that rate the router's repair does not bring this route near clean in the hours that a session
-has, so the stage got an iteration limit (``DROUTE_END_ITER``, ``9f4568f``). r8 ran with the limit at 1, which was
+stopped there: at that rate the router's repair does not bring this route near clean within a few hours, so the stage got an iteration limit (``DROUTE_END_ITER``, ``9f4568f``). r8 ran with the limit at 1, which was
 meant as one iteration; the router's option names the last iteration, so it ran iterations 0 and 1.
 
 Where the violations are
@@ -180,5 +179,22 @@ final database, with ``OWN_BUILD`` in a folder of their own, while sign-off ran:
   run's ``ECO_TCL`` and began to run it again in the shared build folder (stopped before it wrote anything; the stage's
   stamp was restored). It runs inside ``make signoff``.
 
-What ``make signoff`` itself reported for its own steps when this record was written is in the closing lines of the
-next section.
+What ``make signoff`` itself reported for its own steps is in the next section.
+
+``make signoff``'s own steps
+----------------------------
+
+After ``signoff run`` (which failed, as above), ``make signoff`` at ``1551a95`` ran its own steps on the same final
+database:
+
+- ``check-floorplan-final`` and ``check-slvt-final``: pass, as in the hand runs.
+- ``own-checks``: power-down and reset X pass; the scan-shift check failed on its old trace (all 18 chains delivered in
+  the simulation, 462 s), and make stopped that step there, so idle power was not reached.
+- ``check-ir``: fails. The full and idle activity were simulated (148 s), and the own drop at 1.25 times full-rate
+  power (88.95 mW: 53.95 mW of cells, 35 mW of macros) on the extracted final layout read 1.09% on ``VDD``, 3.51% on
+  ``VDD_ENG`` (24.6 mV at staging bank 0) and 2.98% on ``VSS`` against 3%. Sign-off's figures at workload power on
+  the same layout: ``VDD`` passes, ``VDD_ENG`` 6.01%, ``VSS`` 8.74%.
+- ``own-faults``: the power-down and reset X fault cases fail as they should.
+
+The remaining fault steps (scan shift, idle power, IR, SLVT) were still running when this record was committed, so
+``make signoff``'s own summary line is not part of this record.

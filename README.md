@@ -52,8 +52,8 @@ reason from a report, a review row or a failing test.
 | SLVT share | at most 25% of cells | 0.5% of 109,630 cells | run r8, `make check-slvt-final` on its final database |
 | Utilization | 53% on the final layout | 52.8% (window 52.5 to 53.5%) | run r8, `make check-floorplan-final` on its final database |
 | Outline | height 1.2 times width | 1.2000 (211.95 x 254.34 um die) | run r2, floorplan check |
-| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r8: `VDD` passes, `VDD_ENG` 6.01%, `VSS` 8.74% (LVS finds `VDD_ENG` shorted to `VSS` there); own check at 1.25 times on an earlier placement: 2.50% (`VDD`), 2.46% (`VDD_ENG`), 2.39% (`VSS`) | run r8 sign-off; own check by hand on the 256-tag placement of run place-2 |
-| Idle standard-cell power | at most 15% of full load | 1.8% on the detailed-placement netlist of a 256-tag build; final not run | own check of commit `31a522d` |
+| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r8: `VDD` passes, `VDD_ENG` 6.01%, `VSS` 8.74% (LVS finds `VDD_ENG` shorted to `VSS`); own check at 1.25 times on r8's final layout: 1.09% (`VDD`), 3.51% (`VDD_ENG`, over 3%), 2.98% (`VSS`) | run r8, `make signoff` at `1551a95` |
+| Idle standard-cell power | at most 15% of full load | 1.8% on the detailed-placement netlist of a 256-tag build; not run on r8's final netlist (its own-checks step stopped at the scan-shift trace before it) | own check of commit `31a522d` |
 | Power-down four-state simulation | no output or always-on input unknown, bases kept | passes on the final netlist: 0 unknown outputs, 0 unknown always-on inputs while isolated, 18 bases read back | run r8, `make check-powerdown` on its final database |
 | Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the final netlists (1,315 samples) | run r8, `make check-reset-x` on its final database |
 | Scan shift | every chain delivers its pattern | 18 of 18 chains on the final netlist with the trace of `828ee9a` (the script before it stopped at each chain's scan_out gate) | run r8 final database, `scripts/scan_shift_sim.py` |
