@@ -194,7 +194,8 @@ database:
   power (88.95 mW: 53.95 mW of cells, 35 mW of macros) on the extracted final layout read 1.09% on ``VDD``, 3.51% on
   ``VDD_ENG`` (24.6 mV at staging bank 0) and 2.98% on ``VSS`` against 3%. Sign-off's figures at workload power on
   the same layout: ``VDD`` passes, ``VDD_ENG`` 6.01%, ``VSS`` 8.74%.
-- ``own-faults``: the power-down and reset X fault cases fail as they should.
+- ``own-faults``: the fault cases of power-down, reset X, scan shift and idle power (197.2% of full load) fail as
+  they should; so do ``check-ir-fault`` and ``check-slvt-fault``.
 
-The remaining fault steps (scan shift, idle power, IR, SLVT) were still running when this record was committed, so
-``make signoff``'s own summary line is not part of this record.
+``make signoff`` ended with ``signoff: 5 steps passed, 3 failed`` (``signoff-run``, ``own-checks``, ``check-ir``)
+after 173 minutes from the ECO stage on.
