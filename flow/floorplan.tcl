@@ -17,8 +17,9 @@ proc dbu {value} {
 }
 
 # CORE SIZE
-# Utilization is counted on the final layout, with scan flops, tree and repair buffers and
-# taps. The synthesized cell area is scaled by CORE_GROWTH to that final area.
+# The outline was frozen with the RTL: run r14's die, which its routed layout filled to 53%. The
+# core is (10 + 25 j) sites by (2 + 3 j) row pairs with j = 155, inside a margin of four rows
+# (1.08 um), so the die is 1.2 times as high as wide.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,20 +31,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set growth $::env(CORE_GROWTH)
-set utilization 0.53
-set core_target [expr {($cell_area * $growth + $macro_area) / $utilization}]
 
-# The die is 1.2 times as high as wide. With a margin of four rows (1.08 um) round the core,
-# a core of (10 + 25 j) sites by (2 + 3 j) row pairs gives exactly that ratio, so the core
-# grows in steps of 1.35 x 1.62 um until it holds the target area.
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
-set step 0
-while {(0.54 + 1.35 * $step) * (1.08 + 1.62 * $step) < $core_target} {
-  incr step
-}
+set step 155
 set core_width [expr {(10 + 25 * $step) * $site_width}]
 set core_height [expr {(2 + 3 * $step) * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -439,9 +431,9 @@ foreach inst [$block getInsts] {
 # REPORT
 set report [open $reports_dir/floorplan.txt w]
 puts $report [format "%-40s %10.1f" "Synthesized cell area (um2)" $cell_area]
-puts $report [format "%-40s %10.2f" "Growth to final cell area" $growth]
 puts $report [format "%-40s %10.1f" "Macro area (um2)" $macro_area]
-puts $report [format "%-40s %10.1f" "Core target at 53% (um2)" $core_target]
+puts $report [format "%-40s %10.1f" "Synthesized utilization of the core (%)" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%-40s %10.3f x %.3f" "Core (um)" $core_width $core_height]
 puts $report [format "%-40s %10.3f x %.3f" "Die (um)" $die_width $die_height]
 puts $report [format "%-40s %10.4f" "Die height over width" [expr {$die_height / $die_width}]]

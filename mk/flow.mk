@@ -1,9 +1,6 @@
 THREADS ?= 8
 TAGS ?= 128
 
-# Final placed standard-cell area over synthesized area, used to size the core. The trial placed run
-# already grew 15% (taps, scan flops, placement repair) before the clock tree and hold repair.
-CORE_GROWTH ?= 1.3
 # Vt flavours that synthesis maps to (L, R, SL)
 SYNTH_VT ?= L R
 
@@ -12,7 +9,7 @@ FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC ?= $(wildcard constraints/func.sdc)
 FLOW_SCRIPTS := flow
 
-export FLOW_BUILD THREADS TAGS CORE_GROWTH SYNTH_VT FLOW_SDC
+export FLOW_BUILD THREADS TAGS SYNTH_VT FLOW_SDC
 export RTL_FILES = $(FLOW_RTL)
 
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -59,7 +56,7 @@ $(FLOW_STAMPS)/synth: FORCE
 	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SCRIPTS)/synth.tcl $(FLOW_RTL),TAGS=$(TAGS) SYNTH_VT=$(SYNTH_VT) RTL=$(FLOW_RTL))
 
 $(FLOW_STAMPS)/floorplan: $(FLOW_BUILD)/1_synth.v FORCE
-	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_BUILD)/1_synth.v,CORE_GROWTH=$(CORE_GROWTH))
+	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_BUILD)/1_synth.v,)
 
 $(FLOW_STAMPS)/pdn: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	$(call flow_stamp,$(FLOW_COMMON) $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_BUILD)/2_floorplan.odb,)

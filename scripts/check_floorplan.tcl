@@ -175,8 +175,7 @@ foreach net [$block getNets] {
 set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
-# A routed database must read 53%, taken as 52.5 to 53.5% (what rounds to 53). The core grows in
-# steps of 1.35 x 1.62 um, about 0.7 points of utilization, so the outline can always come that close.
+# A routed database must read 53% of the frozen core, taken as 52.5 to 53.5% (what rounds to 53).
 # A placed database has no clock tree and no timing or hold repair yet. On ASAP7 blocks of this size
 # the cell area grew by 8 to 24% from the scan netlist to the routed layout, so the placed figure must
 # lie where that growth reaches 53%, with the same half point either side.

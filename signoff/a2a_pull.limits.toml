@@ -102,3 +102,9 @@ max = 2.0
 [[goal]]
 figure = "bench_tag_reuse_cycles"
 max = 9
+
+# OUTLINE
+# Frozen with the RTL: the die that 53% utilization of the final layout gives, 211.95 x 254.34 um (height 1.2 times width).
+[[goal]]
+figure = "die_area_um2"
+max = 53910
