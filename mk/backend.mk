@@ -79,3 +79,16 @@ $(FLOW_BUILD)/10_eco.odb: $(BACKEND_STAMPS)/eco
 	@rm -f $(FLOW_BUILD)/10_eco_edit.tcl $(FLOW_BUILD)/10_eco_edit.odb
 	$(call flow_run,10_eco,$(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_run,10_eco_route,$(FLOW_OPENROAD) flow/eco_route.tcl)
+
+# LAYOUT PICTURE
+# Drawn from a finished database, which this target does not build, so that it can draw
+# another run's build folder without running its stages.
+LAYOUT_DB ?= $(FLOW_BUILD)/final.odb
+LAYOUT_PNG ?= $(FLOW_BUILD)/reports/layout.png
+LAYOUT_TITLE ?=
+
+.PHONY: layout-picture
+layout-picture:
+	@mkdir -p $(dir $(LAYOUT_PNG))
+	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_PNG=$(LAYOUT_PNG) LAYOUT_TITLE="$(LAYOUT_TITLE)" \
+	  openroad -no_splash -python scripts/layout_picture.py
