@@ -6,12 +6,16 @@ the DMA engine at one beat per cycle, and posts a 32-bit completion per peer. It
 with ten SRAM macros (`TAGS` = 128) and a switchable engine supply. The register port, the base table, the power
 sequencer, the credit counter and the output clamps stay on the always-on supply.
 
-![Routed layout of run r14](runs/r14-routed.png)
+![Layout of run r14](runs/r14-layout.png)
 
-Signal layers M2 to M7 of run r14's GDS, the latest whole layout (`make signoff` at commit `462bf3a`): staging banks
-at the north-west and north-east corners of the engine with the stage buffer between them, tag macro west, cursor and
-byte-count row south centre, and the always-on L along the south and east edges with the base macro upright in its
-corner.
+Run r14's final database (`make signoff` at commit `462bf3a`), drawn by `make layout-picture` with
+`scripts/layout_picture.py`. The engine domain `PD_ENG` (blue edge) holds the staging banks at its north-west and
+north-east corners with the stage buffer's cells between them, the tag macro west and the cursor and byte-count row
+south centre. The always-on L of `PD_AON` (orange edge) runs along the south and east edges with the base macro
+upright in its corner. Cells are shaded by density and coloured by the unit in their instance name. ABC maps the
+engine as one module, so its gates carry no unit name, and the engine's units show by their registers and clock
+gates. The ticks outside the die are the ports: responses west, DMA writes east, and the register port, requests,
+completions and scan south.
 
 ## Status
 
