@@ -3,9 +3,9 @@ Design plan
 
 ``a2a_pull`` is the all-to-all pull engine of one 400G SmartNIC port. For every peer of a collective it reads 4 KiB
 chunks with one-sided reads and writes the returning data to host memory through the DMA engine. It is one flat ASAP7
-block at 900 MHz with about 50,000 instances and eleven SRAM macros. The engine has its own supply, which the board
-regulator cuts while collective offload is unused. The register port, the base table, the power sequencer, the credit
-counter and the output clamps stay on the always-on supply.
+block at 900 MHz with about 99,000 synthesized cells, ten SRAM macros and 128 tags. The engine has its own supply,
+which the board regulator cuts while collective offload is unused. The register port, the base table, the power
+sequencer, the credit counter and the output clamps stay on the always-on supply.
 
 What is seen at the ports and registers is specified in the interface specification. This plan gives the units, the
 pipelines, the sizes and margins, the clocking, the power intent and the floorplan.
@@ -128,9 +128,14 @@ Main sizes
 
 - Tag window. At one 64-byte beat per cycle the engine places 57.6 GB/s, so each 128 tags of 4 KiB (512 KiB) cover
   9.1 us of round trip at full rate, and 256 tags the 18.2 us of the plan. The first synthesis at full size gave
-  90,416 logic cells at ``TAGS`` = 256 and 81,302 at 128, both well above the planned 50,000 instances, so ``TAGS`` is
-  128, the legal size nearest the plan (run record "First synthesis and the tag window"). At 128 the engine keeps
-  full rate up to a 9.1 us round trip, and above that its rate falls as 9.1 us over the round trip.
+  90,416 logic cells at ``TAGS`` = 256 and 81,302 at 128, against the 50,000 instances first planned. The largest
+  parts are structures that the plan asks for: the staging sideband flops of ``stage_buf`` (about 38,000 cells), the
+  per-peer state of ``sched`` (27,800 cells) and the per-tag state of ``tag_table`` (18,900 cells at 256 tags). The
+  tag window is the one size that the requirements leave open (128 to 384), so ``TAGS`` is 128, the legal size
+  nearest the plan, and the design has ten macros (run record "First synthesis and the tag window"). At 128 the
+  engine keeps full rate up to a 9.1 us round trip, and above that its rate falls as 9.1 us over the round trip.
+- Cell count. The frozen RTL, with the timing fixes made after the first synthesis, synthesizes to about 99,000
+  cells. Sign-off counted 99,165 synthesized cells in run r14.
 - Credits. A full window of 128 reads holds 8,192 beats of receive buffer, and 384 tags 24,576, so the 16-bit counter
   has room for the largest pool any legal build can use.
 - Quiet time. The reset value of ``QUIET_TIME`` is 16,384 cycles, 18.2 us at 1111.1 ps. The count runs only while
@@ -294,10 +299,10 @@ The floorplan follows the data flow. Responses enter on the west edge and host w
 512-bit path runs west to east through the middle of the engine. Requests, credits, completions, the register port,
 the power control and the clocks are on the south edge, over the always-on arm.
 
-- Outline. The die is 1.2 times as high as wide. The core is sized from the synthesized cell area times a growth
-  factor for scan flops, the clock trees and repair (``CORE_GROWTH``, 1.2 to start) plus the macros' 9,946 um2, over
-  the 53% utilization that the final layout must read. The core grows in steps of whole sites and row pairs that keep
-  the ratio exact.
+- Outline. The die is frozen at 211.95 x 254.34 um (53,907 um2), 1.2 times as high as wide. It is the die of run
+  r14, whose routed layout filled it to 53% (52.67% on its final database). The floorplan therefore sets fixed numbers
+  in ``flow/floorplan.tcl`` rather than sizing the core from the synthesized area, a core of 3,885 sites by 467 row
+  pairs inside a margin of four rows (1.08 um).
 - Always-on L. A south arm of 24.3 um (45 row pairs) across the full width and an east arm of 8.1 um along the full
   height. The plan turned the base macro to lie flat in the south arm, but a macro in a FinFET process may only be R0,
   R180, MX or MY (review row S5), so the base macro stands upright in a corner block of 25.9 x 43.2 um where the arms
