@@ -69,6 +69,11 @@ yosys rename -enumerate a2a_engine*/c:*
 setattr -mod -unset keep_hierarchy a2a_engine*
 flatten
 splitnets
+
+# splitnets adds its one-bit wires in an order that differs from run to run. The design is
+# sorted by name here, before the tie cells and buffers are added in wire order. It is not
+# sorted before mapping, because ABC's result follows the order in which it reads the cells.
+sort
 opt_clean -purge
 hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf $buffer_master A Y
