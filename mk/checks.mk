@@ -12,12 +12,13 @@ SLVT_INPUT ?= $(PLACED_DB)
 
 export FLOORPLAN_DB SCAN_CHAINS
 
-.PHONY: ci ci-bench ci-flow ci-early ci-floorplan check-flow-logs check-floorplan check-floorplan-fault \
-  check-slvt check-slvt-fault power-sources
+.PHONY: ci ci-bench ci-flow ci-early ci-floorplan ci-synth-repro check-flow-logs check-floorplan \
+  check-floorplan-fault check-slvt check-slvt-fault power-sources check-synth-repro check-synth-repro-fault \
+  synth-repro-first synth-repro-second
 
 # CI
 # Every step runs, so that one failure does not hide the next.
-CI_STEPS := ci-bench ci-flow ci-early ci-floorplan
+CI_STEPS := ci-bench ci-flow ci-early ci-floorplan ci-synth-repro
 
 ci:
 	@passed=0; failed=0; \
@@ -47,6 +48,10 @@ ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-fault
 
+ci-synth-repro:
+	$(MAKE) --no-print-directory check-synth-repro
+	$(MAKE) --no-print-directory check-synth-repro-fault
+
 # FLOW LOGS
 # The tools' own messages for an unconstrained endpoint or unclocked register (check_setup), a
 # constraint whose object is not found, a placement check that fails, and a supply pin or grid
@@ -69,6 +74,43 @@ check-flow-logs:
 	  fi; \
 	done; \
 	exit $$status
+
+# SYNTHESIS REPRODUCIBILITY
+# Every later stage reruns when the netlist changes by a byte, so two syntheses of the same RTL must write
+# the same netlist. They run side by side from empty folders, the first at one thread and the second at
+# THREADS.
+SYNTH_REPRO := $(CHECK_BUILD)/synth_repro
+
+# $(1) first netlist, $(2) second netlist
+synth_compare = for netlist in $(1) $(2); do \
+	  test -s $$netlist || { echo "SYNTH REPRO FAIL $$netlist is missing or empty"; exit 1; }; \
+	  sha256sum $$netlist; \
+	done; \
+	if cmp -s $(1) $(2); then \
+	  echo "SYNTH REPRO PASS the netlists are identical"; \
+	else \
+	  echo "SYNTH REPRO FAIL $$(diff $(1) $(2) | grep -c '^[<>]') lines differ"; exit 1; \
+	fi
+
+synth-repro-first:
+	@rm -rf $(SYNTH_REPRO)/first
+	@$(MAKE) --no-print-directory synth FLOW_BUILD=$(SYNTH_REPRO)/first THREADS=1
+
+synth-repro-second:
+	@rm -rf $(SYNTH_REPRO)/second
+	@$(MAKE) --no-print-directory synth FLOW_BUILD=$(SYNTH_REPRO)/second
+
+check-synth-repro:
+	@$(MAKE) --no-print-directory -j 2 synth-repro-first synth-repro-second
+	@$(call synth_compare,$(SYNTH_REPRO)/first/1_synth.v,$(SYNTH_REPRO)/second/1_synth.v)
+
+# The flow's netlist against a copy in which its first two cell instances trade lines, the same cells in
+# another order.
+check-synth-repro-fault: $(FLOW_BUILD)/1_synth.v
+	@mkdir -p $(SYNTH_REPRO)
+	awk -f tests/cases/cells_swapped.awk $(FLOW_BUILD)/1_synth.v > $(SYNTH_REPRO)/cells_swapped.v
+	$(call own_fault,$@,$(SYNTH_REPRO)/cells_swapped.log,^SYNTH REPRO FAIL [0-9]+ lines differ,\
+	  $(call synth_compare,$(FLOW_BUILD)/1_synth.v,$(SYNTH_REPRO)/cells_swapped.v))
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan:
