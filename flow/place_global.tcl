@@ -9,6 +9,66 @@ set_parasitics
 set_dont_use $dont_use
 set_dont_use *_ASAP7_75t_SL
 
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN FLOP SWAP
+# Every DFFHQN becomes the SDFH of the same drive and Vt, which has the same D, CLK and QN.
+# This is done before placement, since the SDFH is 25% wider. Swapped after placement (up to
+# run r16), the flops grew by 1,700 um2, most where they are densest, and the sideband register
+# file's area reached 66 to 75% of cell area in 10 um bins against about 60% around it. Its
+# router violations were 87% of those left after iteration 6 in run r16. The constraints are
+# checked first, since the scan inputs stay open until the chains are stitched.
+# The masters differ in pin count, so odb cannot swap them in place: the flop is rebuilt
+# under its own name, location and group. Synchronizer stages and the reset synchronizers
+# (DFFASRHQN, with asynchronous pins that no scan flop has) stay as they are.
+proc rebuild {inst master} {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ne ""} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create [ord::get_db_block] $master $name]
+  $flop setOrient $orient
+  $flop setLocation $x $y
+  $flop setPlacementStatus $status
+  if {$group ne "NULL" && $group ne ""} {
+    $group addInst $flop
+  }
+  foreach {term net} $connections {
+    [$flop findITerm $term] connect $net
+  }
+  return $flop
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match DFFASRHQN* $master_name]} {
+    continue
+  }
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
+    continue
+  }
+  if {[regexp {\.u_stage[12]$} [$inst getName]]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL" || $scan_master eq ""} {
+    error "no scan twin for $master_name"
+  }
+  lappend flops [rebuild $inst $scan_master]
+}
+puts "place_global: [llength $flops] flops swapped for scan flops"
+
 # GLOBAL ROUTING MODEL
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25

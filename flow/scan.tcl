@@ -7,60 +7,25 @@ read_db $build_dir/4_gplace.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# SCAN FLOP SWAP
-# Every DFFHQN becomes the SDFH of the same drive and Vt, which has the same D, CLK and QN.
-# The masters differ in pin count, so odb cannot swap them in place: the flop is rebuilt
-# under its own name, location and group. Synchronizer stages and the reset synchronizers
-# (DFFASRHQN, with asynchronous pins that no scan flop has) stay as they are.
-proc rebuild {inst master} {
-  set name [$inst getName]
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  set status [$inst getPlacementStatus]
-  set group [$inst getGroup]
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && $net ne ""} {
-      lappend connections [[$iterm getMTerm] getName] $net
-    }
-  }
-  odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $::block $master $name]
-  $flop setOrient $orient
-  $flop setLocation $x $y
-  $flop setPlacementStatus $status
-  if {$group ne "NULL" && $group ne ""} {
-    $group addInst $flop
-  }
-  foreach {term net} $connections {
-    [$flop findITerm $term] connect $net
-  }
-  return $flop
-}
-
+# SCAN FLOPS
+# Global placement already swapped every flop that joins a chain for its SDFH twin. The
+# flops left as they were are listed with their reason.
 set excluded {}
 set flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match DFFASRHQN* $master_name]} {
+  if {[string match SDFH* $master_name]} {
+    lappend flops $inst
+  } elseif {[string match DFFASRHQN* $master_name]} {
     lappend excluded [list [$inst getName] $master_name "reset synchronizer"]
-    continue
-  }
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
-    continue
-  }
-  if {[regexp {\.u_stage[12]$} [$inst getName]]} {
+  } elseif {[string match DFFHQN* $master_name]} {
+    if {![regexp {\.u_stage[12]$} [$inst getName]]} {
+      error "flop [$inst getName] was not swapped for a scan flop"
+    }
     lappend excluded [list [$inst getName] $master_name "synchronizer"]
-    continue
   }
-  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-  if {$scan_master eq "NULL" || $scan_master eq ""} {
-    error "no scan twin for $master_name"
-  }
-  lappend flops [rebuild $inst $scan_master]
 }
-puts "scan: [llength $flops] flops swapped, [llength $excluded] kept off the chains"
+puts "scan: [llength $flops] scan flops, [llength $excluded] kept off the chains"
 
 # CLOCKS
 # A flop's clock is the port found by walking back from its CLK pin through clock gates and
