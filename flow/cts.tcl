@@ -74,7 +74,7 @@ if {$root_gate eq "NULL" || ![$root_gate swapMaster [[ord::get_db] findMaster IC
 # its leaf buffers stood between the two, up to 90 um from their registers, and 56 clock
 # pins were over 60 ps at the typical corner (run r15, placement estimates). An engine gate
 # whose registers fall into groups more than gate_gap apart gets a copy on the same clock,
-# enable and test-enable nets for each further group.
+# enable and test-enable nets for each further group, placed in the middle of its group.
 set gate_gap 20.0
 set dbu [$block getDbUnitsPerMicron]
 proc sink_groups {sinks gap} {
@@ -119,7 +119,16 @@ foreach gate [$block getInsts] {
     continue
   }
   incr split_gates
-  foreach group [lrange $groups 1 end] {
+  # The gate keeps its largest group. Run r17 left the first group in x with its gate, a
+  # single register of output slice 7 whose clock pin then met 51 um of wire (112 ps at the
+  # typical corner), since the tree builder does not move a gate with one sink.
+  set largest 0
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    if {[llength [lindex $groups $index]] > [llength [lindex $groups $largest]]} {
+      set largest $index
+    }
+  }
+  foreach group [lreplace $groups $largest $largest] {
     incr gate_copies
     set name [$gate getName]_copy$gate_copies
     set copy [odb::dbInst_create $block $master $name]
@@ -265,6 +274,7 @@ proc leaf_buffers {root} {
 }
 
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_wire_limit 20
 set dbu [$block getDbUnitsPerMicron]
 set hung {}
 foreach {iterms root} $macro_clocks {
@@ -292,11 +302,25 @@ foreach {iterms root} $macro_clocks {
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $clock_net
+
+  # A macro far from every leaf gets a second buffer at its pins. Bank 1 low lay 61 um from
+  # its leaf in run r16, and the long wire gave its clock pin 113 ps of slew at the typical
+  # corner against the registers' 60 ps.
+  set distance [expr {($best eq "" ? 0 : [lindex $best 0]) / double($dbu)}]
+  if {$distance > $macro_wire_limit} {
+    set pin_buffer [odb::dbInst_create $block $macro_buffer ${name}_pin]
+    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+    $pin_buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $pin_buffer setPlacementStatus PLACED
+    [$pin_buffer findITerm A] connect $clock_net
+    set clock_net [odb::dbNet_create $block ${name}_pin_clk]
+    $clock_net setSigType CLOCK
+    [$pin_buffer findITerm Y] connect $clock_net
+  }
   foreach iterm $iterms {
     $iterm connect $clock_net
   }
-  lappend hung [format "%-56s %-32s %8.1f" [$macro getName] [$feed getName] \
-    [expr {($best eq "" ? 0 : [lindex $best 0]) / double($dbu)}]]
+  lappend hung [format "%-56s %-32s %8.1f" [$macro getName] [$feed getName] $distance]
 }
 
 
