@@ -17,27 +17,42 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_db $build_dir/10_eco_edit.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router does not take up a routed layout that still holds its own violations: on run
-# r10's repaired database (255 changed or new cells, the wires of 518 nets taken off), its
-# iteration 0 counted 2,873,560 violations at 30% of its regions, at 29 GB and rising, in this
-# session of its own (r8's and r9's ECO routes went the same way). So every signal wire is
-# taken off, and the router routes the whole design again from the guides, which are the
-# global route's with the changed nets routed again incrementally. This costs a second
-# detailed route; the router runs iterations 0 to ECO_DROUTE_END_ITER (6 by default, so seven).
-# On r10 (8 threads) both sessions took 3,244 s: setup -85.1 to -2.7 ps, hold -1.6 to +6.6 ps
-# on the layout extracted again, and 33,714 router violations against the stage's 34,204.
+# A clean routed layout is routed incrementally: the router takes up the wires that the edits
+# left and routes the nets whose wires eco.tcl took off. It does not take up a layout that
+# still holds its own violations: on run r10's repaired database (255 changed or new cells,
+# the wires of 518 nets taken off, 34,204 violations left by the route stage), its iteration 0
+# counted 2,873,560 violations at 30% of its regions, at 29 GB and rising. A layout that the
+# route stage left with violations therefore has every signal wire taken off, and the router
+# routes it whole again from the guides.
 set block [ord::get_db_block]
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
+set stage_violations -1
+set handle [open $reports_dir/droute.txt]
+foreach line [split [read $handle] \n] {
+  regexp {^Router violations +([0-9]+)$} $line -> stage_violations
 }
-puts "eco_route: the wires of $unrouted nets taken off"
+close $handle
+if {$stage_violations < 0} {
+  error "no router violation count in $reports_dir/droute.txt"
+}
+set unrouted 0
+if {$stage_violations > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco_route: the route stage left $stage_violations violations, the wires of $unrouted nets taken off"
+} else {
+  puts "eco_route: clean routed layout, incremental route"
+}
+set end_iteration {}
+if {[info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne ""} {
+  set end_iteration [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+}
 detailed_route \
   -output_drc $reports_dir/eco_drc.rpt \
-  -droute_end_iter $::env(ECO_DROUTE_END_ITER) \
+  {*}$end_iteration \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
 

@@ -15,23 +15,23 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 # The router takes its layers from set_routing_layers (DRT-0509 for the old options).
 # Its first three iterations (0 to 2) rip up and route every net again; from iteration 3 on it
-# works only where violations are, with their cost raised each time. On the global route of
-# run r7, iterations 0 to 2 took 15 minutes each at 14 threads and left 121,638 violations,
-# and iteration 3 had taken them only to 114,664 after 70% of its 30 minutes (record "Run
-# r8"). The layout does not route clean on that placement, so the stage stops after
-# iteration DROUTE_END_ITER (1 by default, so two iterations: the option names the last one)
-# and hands on what is left, so that the rest of the flow and sign-off run on a whole
-# layout. The bound goes up once a placement routes.
+# works only where violations are, with their cost raised each time. It runs to its own end
+# (no violation left, or its 64 iterations) unless DROUTE_END_ITER names a last iteration
+# for a trial.
 # The router keeps the global router's guides in the database (no -save_guide_updates). With
 # the router's updated guides saved, the ECO's timing repair on runs r8 and r9 stopped at its
 # first move with RSZ-0074, unable to build a net's tree from its guides (a route to 1 of 3
 # and 1 of 37 pins). With the global route's guides kept, the repair on r10's routed database
 # ran through (record "Run r10").
 set_routing_layers -signal M2-M7 -clock M4-M7
+set end_iteration {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  set end_iteration [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
 detailed_route \
   -output_drc $reports_dir/droute_drc.rpt \
   -drc_report_iter_step 1 \
-  -droute_end_iter $::env(DROUTE_END_ITER) \
+  {*}$end_iteration \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
 

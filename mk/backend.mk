@@ -5,13 +5,11 @@ THREADS ?= 8
 
 BACKEND_STAMPS := $(FLOW_BUILD)/stamps
 
-# The detailed router runs its iterations 0 to DROUTE_END_ITER in its own stage and 0 to
-# ECO_DROUTE_END_ITER in the ECO (the option -droute_end_iter names the last iteration, so a
-# value of 1 gives two iterations, as run r8 showed). The ECO routes the whole design again,
-# so only its route goes on to the repair iterations: on run r16's global route, iterations
-# 0 to 6 left 83,640, 23,061, 20,188, 7,357, 5,743, 4,821 and 4,489 violations.
-DROUTE_END_ITER ?= 1
-ECO_DROUTE_END_ITER ?= 6
+# The detailed router runs to its own end in the route stage and in the ECO. DROUTE_END_ITER
+# and ECO_DROUTE_END_ITER name a last iteration for trials (the option counts from 0, so a
+# value of 1 gives two iterations).
+DROUTE_END_ITER ?=
+ECO_DROUTE_END_ITER ?=
 export DROUTE_END_ITER ECO_DROUTE_END_ITER
 
 BACKEND_COMMON := flow/common.tcl flow/legalize.tcl

@@ -107,8 +107,9 @@ kit of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `make model` needs
 
 Every stage saves its database in the build folder, and a stage runs again only when the content of its inputs or
 settings changes. `THREADS` sets the thread count of every tool (CI uses 14), and `FLOW_BUILD` the build folder.
-The detailed router runs its iterations 0 to `DROUTE_END_ITER` (default 1) in `make route` and 0 to
-`ECO_DROUTE_END_ITER` (default 6) in the ECO. `ECO_TCL` names a file of ECO edits to run instead of the timing repair;
+The detailed router runs to its own end, no violation left or 64 iterations, in `make route` and in the ECO.
+`DROUTE_END_ITER` and `ECO_DROUTE_END_ITER` name a last iteration for trials. A clean routed layout is routed
+incrementally in the ECO, and one that the route stage left with violations is routed whole again. `ECO_TCL` names a file of ECO edits to run instead of the timing repair;
 `flow/eco_none.tcl` makes no edit and hands the routed database on unchanged. With the ECO's second detailed route, the
 flow from an empty build to the GDS took 2 hours 9 minutes at 11 threads and up to 22 GB in run r14, with two
 iterations in the ECO's route, and `make signoff` about two hours and 15 minutes more. The ECO's route with
