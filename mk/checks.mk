@@ -17,14 +17,32 @@ export FLOORPLAN_DB SCAN_CHAINS
   synth-repro-first synth-repro-second
 
 # CI
-# Every step runs, so that one failure does not hide the next.
-CI_STEPS := ci-bench ci-flow ci-early ci-floorplan ci-synth-repro
+# Every step runs, so that one failure does not hide the next. The bench and a second synthesis run
+# beside the flow: global placement spends most of its time on one thread, in the rebuffering of its
+# first timing-driven iteration (900 of 1,279 s in run r17). The checks of the placed database
+# follow the flow, and each step's output is printed whole once all have ended.
+CI_LOGS := $(FLOW_BUILD)/ci
+CI_BESIDE := ci-bench synth-repro-first
+CI_AFTER := ci-flow ci-early ci-floorplan
+CI_STEPS := $(CI_AFTER) $(CI_BESIDE) ci-synth-repro
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@for step in $(CI_BESIDE); do \
+	  { $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status; } & \
+	done; \
+	for step in $(CI_AFTER); do \
+	  $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status; \
+	done; \
+	wait; \
+	$(MAKE) --no-print-directory ci-synth-repro > $(CI_LOGS)/ci-synth-repro.log 2>&1; \
+	echo $$? > $(CI_LOGS)/ci-synth-repro.status; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  cat $(CI_LOGS)/$$step.log; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \
@@ -48,9 +66,10 @@ ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-fault
 
+# The flow's synthesis at THREADS against one at a single thread, then the fault case
 ci-synth-repro:
-	$(MAKE) --no-print-directory check-synth-repro
-	$(MAKE) --no-print-directory check-synth-repro-fault
+	@$(call synth_compare,$(SYNTH_REPRO)/first/1_synth.v,$(FLOW_BUILD)/1_synth.v)
+	@$(MAKE) --no-print-directory check-synth-repro-fault
 
 # FLOW LOGS
 # The tools' own messages for an unconstrained endpoint or unclocked register (check_setup), a
