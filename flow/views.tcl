@@ -16,11 +16,39 @@ rename ::set_driving_cell {}
 rename ::sdc_set_driving_cell ::set_driving_cell
 
 set_parasitics
-read_spef $build_dir/final.spef
+read_spef $::env(VIEW_SPEF)
 
-set views_dir $build_dir/views
+set views_dir $::env(VIEW_DIR)
 file mkdir $views_dir
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_verilog -remove_cells {FILLER* TAPCELL*} $views_dir/$design.v
+  write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL*} $views_dir/$design.pg.v
+
+  # PIN TABLE
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set table [open $views_dir/pins.tsv w]
+  puts $table "port\tdirection\tside\tlayer\tx_um\ty_um"
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {![[$bterm getNet] isSpecial]} {
+      lappend ports [list [$bterm getName] $bterm]
+    }
+  }
+  foreach entry [lsort -dictionary -index 0 $ports] {
+    set bterm [lindex $entry 1]
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set side [lindex [lsort -integer -index 1 [list \
+      [list west [expr {$x - [$die xMin]}]] [list east [expr {[$die xMax] - $x}]] \
+      [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]] 0 0]
+    puts $table [format "%s\t%s\t%s\t%s\t%.3f\t%.3f" [$bterm getName] [string tolower [$bterm getIoType]] $side \
+      [[$box getTechLayer] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  close $table
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib

@@ -14,13 +14,12 @@ export DROUTE_END_ITER ECO_DROUTE_END_ITER
 
 BACKEND_COMMON := flow/common.tcl flow/legalize.tcl
 
-.PHONY: cts route route-global final views eco
+.PHONY: cts route route-global final eco
 
 cts: $(FLOW_BUILD)/7_cts.odb
 route-global: $(FLOW_BUILD)/8_groute.odb
 route: $(FLOW_BUILD)/9_droute.odb
 final: $(FLOW_BUILD)/final.gds
-views: $(FLOW_BUILD)/views/a2a_pull.lef
 
 # CONTENT STAMPS
 $(BACKEND_STAMPS)/cts: $(FLOW_BUILD)/6_dplace.odb FORCE
@@ -38,9 +37,6 @@ $(BACKEND_STAMPS)/eco: $(FLOW_BUILD)/9_droute.odb FORCE
 $(BACKEND_STAMPS)/finish: $(FLOW_BUILD)/10_eco.odb FORCE
 	$(call flow_stamp,$(BACKEND_COMMON) flow/finish.tcl flow/def_wire_ends.py $(FLOW_BUILD)/10_eco.odb $(FLOW_SDC),SDC=$(FLOW_SDC))
 
-$(BACKEND_STAMPS)/views: $(FLOW_BUILD)/final.gds FORCE
-	$(call flow_stamp,$(BACKEND_COMMON) flow/views.tcl $(FLOW_BUILD)/final.odb $(FLOW_SDC),SDC=$(FLOW_SDC))
-
 # STAGES
 $(FLOW_BUILD)/7_cts.odb: $(BACKEND_STAMPS)/cts
 	$(call flow_run,7_cts,$(FLOW_OPENROAD) flow/cts.tcl)
@@ -56,13 +52,6 @@ $(FLOW_BUILD)/final.gds: $(BACKEND_STAMPS)/finish
 	$(call flow_run,final,$(FLOW_OPENROAD) flow/finish.tcl)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.gds ;
-
-# One session a corner, because a session with several corners loaded gives the fast view
-# the slow clock-to-output.
-$(FLOW_BUILD)/views/a2a_pull.lef: $(BACKEND_STAMPS)/views
-	$(call flow_run,views_slow,env VIEW_CORNER=slow $(FLOW_OPENROAD) flow/views.tcl)
-	$(call flow_run,views_fast,env VIEW_CORNER=fast $(FLOW_OPENROAD) flow/views.tcl)
-	$(call flow_run,views_typical,env VIEW_CORNER=typical $(FLOW_OPENROAD) flow/views.tcl)
 
 # ECO
 # The last setup and hold misses are repaired on the extracted routed database, and only the
