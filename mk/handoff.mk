@@ -80,3 +80,35 @@ clock-insertion-%: handoff-spef
 	$(call handoff_run,clock_insertion_$*,env CLOCK_CORNER=$* CLOCK_SPEF=$(HANDOFF_DIR)/a2a_pull_$*.spef \
 	  CLOCK_REPORT=$(HANDOFF_DIR)/clock_insertion_$*.tsv $(HANDOFF_OPENROAD) scripts/clock_insertion.tcl)
 
+# MODEL CHECK
+# The LEF and Liberty of HANDOFF_DIR, linked as the only cell of a wrapper top, against flat timing of the
+# routed database with the SPEF of the same corner, on one input and one output path. The flat figures
+# are timed again whenever the views are written again. The tolerance covers the interpolation of the
+# output tables over the load, 2.5 ps on req_valid at 10 fF in run r14.
+MODEL_CHECK = $(FLOW_BUILD)/checks/handoff_model
+MODEL_CORNER ?= slow
+MODEL_TOLERANCE ?= 5.0
+MODEL_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+MODEL_ENV = MODEL_INPUT='crd_count[0]' MODEL_OUTPUT=req_valid MODEL_TOLERANCE=$(MODEL_TOLERANCE) \
+  MODEL_LEF=$(HANDOFF_DIR)/a2a_pull.lef MODEL_WRAPPER=tests/cases/handoff_wrapper.v
+
+.PHONY: check-handoff-model check-handoff-model-fault
+
+$(HANDOFF_DIR)/a2a_pull_%.lib:
+	@echo "$@ is missing (make handoff)"; exit 1
+
+$(MODEL_CHECK)/flat_%.tsv: $(HANDOFF_DIR)/a2a_pull_%.lib scripts/check_handoff_model.tcl
+	@mkdir -p $(MODEL_CHECK)
+	$(MODEL_ENV) MODEL_VIEW=flat MODEL_CORNER=$* MODEL_SPEF=$(HANDOFF_DIR)/a2a_pull_$*.spef MODEL_FLAT=$@ \
+	  $(MODEL_OPENROAD) scripts/check_handoff_model.tcl > $(MODEL_CHECK)/flat_$*.log 2>&1 || \
+	  { tail -n 20 $(MODEL_CHECK)/flat_$*.log; rm -f $@; exit 1; }
+
+check-handoff-model: $(MODEL_CHECK)/flat_$(MODEL_CORNER).tsv
+	$(MODEL_ENV) MODEL_VIEW=model MODEL_CORNER=$(MODEL_CORNER) MODEL_LIB=$(HANDOFF_DIR)/a2a_pull_$(MODEL_CORNER).lib \
+	  MODEL_FLAT=$< $(MODEL_OPENROAD) scripts/check_handoff_model.tcl
+
+# The fast Liberty presented as the slow one.
+check-handoff-model-fault: $(MODEL_CHECK)/flat_slow.tsv
+	$(call own_fault,$@,$(MODEL_CHECK)/fault/check.log,^HANDOFF MODEL FAIL .*input_setup,\
+	  $(MODEL_ENV) MODEL_VIEW=model MODEL_CORNER=slow MODEL_LIB=$(HANDOFF_DIR)/a2a_pull_fast.lib MODEL_FLAT=$< \
+	  $(MODEL_OPENROAD) scripts/check_handoff_model.tcl)
