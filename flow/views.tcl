@@ -52,3 +52,25 @@ if {$corner eq "slow"} {
   close $table
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+
+# EARLY CLOCK-TO-OUTPUT
+# write_timing_model gives each output one clock-to-output table, taken from the late arrival, so
+# hold at the next level read the output req_valid of run r14 99 ps late at the slow corner. The
+# early and late arrival of every output are measured here at the SDC's load, without derates as
+# in the model, and scripts/early_liberty.py moves the model's tables by their difference. The
+# load is not varied, because a load set after the SPEF is timed wrongly until it is read again.
+unset_timing_derate
+file mkdir $views_dir/logs
+set table [open $views_dir/logs/outputs_$corner.tsv w]
+puts $table "port\tearly_rise_ps\tearly_fall_ps\tlate_rise_ps\tlate_fall_ps"
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [[$bterm getNet] isSpecial]} {
+    continue
+  }
+  set pin [sta::find_pin [$bterm getName]]
+  set times [lmap property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
+    get_property $pin $property
+  }]
+  puts $table [join [concat [list [$bterm getName]] $times] "\t"]
+}
+close $table

@@ -51,12 +51,15 @@ handoff-reports: handoff-final
 
 # LEF AND LIBERTY
 # One session a corner, because a session with several corners loaded gives the fast view the slow
-# clock-to-output. The slow session also writes the LEF, both netlists and the pin table.
+# clock-to-output. The slow session also writes the LEF, both netlists and the pin table. The early
+# model of each corner comes from the late one and the output arrivals that the session measures.
 views: $(HANDOFF_CORNERS:%=views-%)
 
 views-%: handoff-spef
 	$(call handoff_run,views_$*,env VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) \
 	  VIEW_SPEF=$(HANDOFF_DIR)/a2a_pull_$*.spef $(HANDOFF_OPENROAD) flow/views.tcl)
+	$(call handoff_run,early_$*,$(HANDOFF_PYTHON) scripts/early_liberty.py --lib $(HANDOFF_DIR)/a2a_pull_$*.lib \
+	  --arrivals $(HANDOFF_LOGS)/outputs_$*.tsv --out $(HANDOFF_DIR)/a2a_pull_$*_early.lib)
 
 # SDC
 # Each mode as the timer reads it on the routed block at the typical corner: sources, loops and the
@@ -105,10 +108,11 @@ $(MODEL_CHECK)/flat_%.tsv: $(HANDOFF_DIR)/a2a_pull_%.lib scripts/check_handoff_m
 
 check-handoff-model: $(MODEL_CHECK)/flat_$(MODEL_CORNER).tsv
 	$(MODEL_ENV) MODEL_VIEW=model MODEL_CORNER=$(MODEL_CORNER) MODEL_LIB=$(HANDOFF_DIR)/a2a_pull_$(MODEL_CORNER).lib \
-	  MODEL_FLAT=$< $(MODEL_OPENROAD) scripts/check_handoff_model.tcl
+	  MODEL_EARLY_LIB=$(HANDOFF_DIR)/a2a_pull_$(MODEL_CORNER)_early.lib MODEL_FLAT=$< \
+	  $(MODEL_OPENROAD) scripts/check_handoff_model.tcl
 
 # The fast Liberty presented as the slow one.
 check-handoff-model-fault: $(MODEL_CHECK)/flat_slow.tsv
 	$(call own_fault,$@,$(MODEL_CHECK)/fault/check.log,^HANDOFF MODEL FAIL .*input_setup,\
-	  $(MODEL_ENV) MODEL_VIEW=model MODEL_CORNER=slow MODEL_LIB=$(HANDOFF_DIR)/a2a_pull_fast.lib MODEL_FLAT=$< \
-	  $(MODEL_OPENROAD) scripts/check_handoff_model.tcl)
+	  $(MODEL_ENV) MODEL_VIEW=model MODEL_CORNER=slow MODEL_LIB=$(HANDOFF_DIR)/a2a_pull_fast.lib \
+	  MODEL_EARLY_LIB=$(HANDOFF_DIR)/a2a_pull_fast_early.lib MODEL_FLAT=$< $(MODEL_OPENROAD) scripts/check_handoff_model.tcl)

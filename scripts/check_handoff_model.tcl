@@ -7,8 +7,8 @@ set input_port $::env(MODEL_INPUT)
 set output_port $::env(MODEL_OUTPUT)
 
 # DESIGN
-# flat: the routed database with the SPEF of the corner. model: the LEF abstract and the Liberty
-# model of the block, linked as the only cell of a wrapper top.
+# flat: the routed database with the SPEF of the corner. model: the LEF abstract and the late and
+# early Liberty models of the block, linked as the only cell of a wrapper top.
 if {$view eq "flat"} {
   read_libraries $corner
   read_db $build_dir/final.odb
@@ -17,7 +17,8 @@ if {$view eq "flat"} {
 } else {
   read_lef $tech_lef
   read_lef $::env(MODEL_LEF)
-  read_liberty $::env(MODEL_LIB)
+  read_liberty -max $::env(MODEL_LIB)
+  read_liberty -min $::env(MODEL_EARLY_LIB)
   read_verilog $::env(MODEL_WRAPPER)
   link_design handoff_top
 }
@@ -118,8 +119,9 @@ if {[llength $lef_pins] != [dict get $flat ports]} {
   lappend failures "the LEF has [llength $lef_pins] signal pins, the layout [dict get $flat ports] ports"
 }
 
-# The Liberty names each bus and each of its bits, and the supply pins
-set lib_names [lmap pin [get_lib_pins -of_objects [get_lib_cells */$design]] {get_name $pin}]
+# The Liberty names each bus and each of its bits, and the supply pins. The late and the early
+# model have the same pins, so the first is taken.
+set lib_names [lmap pin [get_lib_pins -of_objects [lindex [get_lib_cells */$design] 0]] {get_name $pin}]
 set buses [dict create]
 foreach name $lib_names {
   if {[regexp {^(.*)\[[0-9]+\]$} $name -> bus]} {

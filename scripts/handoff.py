@@ -173,6 +173,8 @@ MADE_BY = {
 }
 for corner in CORNERS:
     MADE_BY["%s_%s.lib" % (DESIGN, corner)] = "flow/views.tcl, %s session (write_timing_model)" % corner
+    MADE_BY["%s_%s_early.lib" % (DESIGN, corner)] = \
+        "scripts/early_liberty.py from the %s model and the output arrivals of its session" % corner
 for mode in MODES:
     MADE_BY["%s_%s.sdc" % (DESIGN, mode)] = "flow/handoff_sdc.tcl from constraints/%s.sdc (write_sdc)" % mode
 
