@@ -18,7 +18,7 @@ giving each file's producer, its SHA-256 and the commit. It reads ``final.odb``,
 ``make final`` left them, and sign-off's report and parasitics as ``make signoff`` left them, and rebuilds nothing.
 The SPEF comes from sign-off when its report names the same ``final.odb``, and from the flow's extraction otherwise.
 The reports need sign-off's report of that database. On r14's database, from an empty folder, ``make -j2 THREADS=1
-handoff`` took 490 s on two cores, with nine OpenROAD sessions of 69 to 119 s each.
+handoff`` took 490 s on two cores, with nine OpenROAD sessions of 70 to 133 s each.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,9 @@ handoff`` took 490 s on two cores, with nine OpenROAD sessions of 69 to 119 s ea
    * - ``a2a_pull.lef``
      - abstract, written by ``write_abstract_lef -bloat_occupied_layers``
    * - ``a2a_pull_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models of the ``func`` mode, one OpenROAD session per corner
+     - late timing models of the ``func`` mode, one OpenROAD session per corner
+   * - ``a2a_pull_slow_early.lib``, ``_typical_early.lib``, ``_fast_early.lib``
+     - early timing models, for hold (see Timing model)
    * - ``a2a_pull.v``, ``a2a_pull.pg.v``
      - final netlist without and with supply pins, fill and taps left out
    * - ``a2a_pull_slow.spef``, ``_typical.spef``, ``_fast.spef``
@@ -319,55 +321,45 @@ with several corners loaded would give the fast model the slow clock-to-output. 
   inside the block;
 - for each output, clock-to-output delay and transition tables over the load, which include it too.
 
-To use it, read the LEF and the Liberty of each analysis corner and propagate the chip's clocks into ``clk`` and
-``reg_clk``. With an ideal clock, OpenSTA takes the model's clock tree path off every arc: the input setup slack of
-``crd_count[0]`` below read 950.3 ps with an ideal clock against 1440.6 ps with a propagated one.
+``write_timing_model`` writes one clock-to-output table for each output, taken from the late arrival, and a timer
+uses it for hold as well. On r14's slow views that read the early clock-to-output of ``req_valid`` 98.7 ps late,
+and of some ``dma_data`` bits over 400 ps late, so hold at the chip on the block's outputs read that much better than
+it is. The same session therefore measures the early and the late arrival of every output at the SDC's 10 fF load,
+and ``scripts/early_liberty.py`` writes ``a2a_pull_CORNER_early.lib``, the model with each clock-to-output table
+moved by that output's early less late arrival. Its transitions and input constraints are those of the late model.
 
-``make check-handoff-model`` links the LEF and the slow Liberty as the only cell of a wrapper top
+To use the views, read the LEF, the late model of each analysis corner as the max library and the early model as the
+min library (in OpenSTA ``read_liberty -max`` and ``read_liberty -min``), and propagate the chip's clocks into
+``clk`` and ``reg_clk``. With an ideal clock, OpenSTA takes the model's clock tree path off every arc: the input
+setup slack of ``crd_count[0]`` below read 950.3 ps with an ideal clock against 1440.6 ps with a propagated one.
+
+``make check-handoff-model`` links the LEF and both slow models as the only cell of a wrapper top
 (``tests/cases/handoff_wrapper.v``) and times an input (``crd_count[0]``, port to its first register) and an output
 (``req_valid``) for setup and hold, each with a delay of 0 against the clock edge at the pin. It times the same paths
 flat, on the routed database with the slow SPEF, under the same clock and load and without derates, and fails if any
 slack differs by more than 5 ps, or if the LEF's size or signal pins differ from the layout's or the Liberty's.
-``make check-handoff-model-fault`` presents the fast Liberty as the slow one and passes only if the check fails on
+``make check-handoff-model-fault`` presents the fast models as the slow ones and passes only if the check fails on
 the input setup arc.
 
-.. list-table:: Model check on r14's views, slow corner, slack (ps)
-   :header-rows: 1
+.. csv-table:: Model check on r14's views, slack (ps)
+   :header: "Arc", "Slow, flat", "Slow, model", "Typical, flat", "Typical, model", "Fast, flat", "Fast, model", "Fault case"
 
-   * - Arc
-     - Flat
-     - Model
-     - Fast model as slow (fault case)
-   * - ``crd_count[0]`` setup
-     - 1440.62
-     - 1440.62
-     - 1338.33
-   * - ``crd_count[0]`` hold
-     - -373.56
-     - -373.56
-     - -249.07
-   * - ``req_valid`` setup
-     - 158.55
-     - 161.01
-     - 576.91
-   * - ``req_valid`` hold
-     - 846.61
-     - 945.28
-     - 531.90
+   "``crd_count[0]`` setup", 1440.62, 1440.62, 1374.26, 1374.26, 1338.33, 1338.33, 1338.33
+   "``crd_count[0]`` hold", -373.56, -373.56, -293.17, -293.17, -249.07, -249.07, -249.07
+   "``req_valid`` setup", 158.55, 161.01, 425.59, 427.98, 575.06, 576.91, 576.91
+   "``req_valid`` hold", 846.61, 844.62, 613.95, 612.16, 480.90, 479.15, 479.15
 
-The check fails on r14's views, and stays in as a listed miss. ``write_timing_model`` writes one clock-to-output
-table for each output, from the late arrival, so the model's early clock-to-output of ``req_valid`` is 98.7 ps later
-than flat timing's, and hold at the chip on the block's outputs reads that much better than it is. Run at the other
-corners (``MODEL_CORNER=typical`` and ``fast``), the check read the same input arcs to 0.01 ps, output setup within
-2.4 ps, and an output hold 68.9 and 51.0 ps optimistic. Until the views carry an early arc, hold on paths from the
-block's outputs must be timed flat (the netlist and SPEF of the hand-off) or with that margin. The fault case fails as
-expected, on all four arcs.
+The check passes at each corner (``MODEL_CORNER=slow``, ``typical``, ``fast``), every arc within 2.5 ps. Without the
+early model its ``req_valid`` hold read 945.28, 682.85 and 531.90 ps, 98.7, 68.9 and 51.0 ps optimistic. The fault
+case, the fast models against the slow flat figures, fails on all four arcs, as it must.
 
-The model is approximate in these ways as well:
+The model is approximate in these ways:
 
 - ``write_timing_model`` leaves the SDC's derates out, so its arcs are nominal. The input arcs above equal flat timing
   without derates to 0.01 ps, while flat timing with the block's 5% derates (10% on the SRAMs) read 39.0 ps less
   setup slack and 38.2 ps less hold slack on ``crd_count[0]``. The chip must derate the block's arcs itself.
+- The early model's move is measured at 10 fF. Far from that load the early and late paths may differ by more or
+  less, as the slew into the last stage differs between them.
 - It is of the ``func`` mode. ``scan_en`` and ``scan_mode`` are held at 0, so they have no arcs and ``scan_out`` is
   constant. The ``eng_off`` and ``shift`` modes have no model, and are timed flat with their SDC.
 - The input constraints are scalar. They do not follow the transition at the pin or at the clock pin, so a slow
