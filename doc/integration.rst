@@ -324,9 +324,10 @@ with several corners loaded would give the fast model the slow clock-to-output. 
 ``write_timing_model`` writes one clock-to-output table for each output, taken from the late arrival, and a timer
 uses it for hold as well. On r14's slow views that read the early clock-to-output of ``req_valid`` 98.7 ps late,
 and of some ``dma_data`` bits over 400 ps late, so hold at the chip on the block's outputs read that much better than
-it is. The same session therefore measures the early and the late arrival of every output at the SDC's 10 fF load,
-and ``scripts/early_liberty.py`` writes ``a2a_pull_CORNER_early.lib``, the model with each clock-to-output table
-moved by that output's early less late arrival. Its transitions and input constraints are those of the late model.
+it is. The same session therefore measures the early and the late arrival of every output once the model is
+written, and ``scripts/early_liberty.py`` writes ``a2a_pull_CORNER_early.lib``, the model with each clock-to-output
+table moved by that output's early less late arrival. Its transitions and input constraints are those of the late
+model.
 
 To use the views, read the LEF, the late model of each analysis corner as the max library and the early model as the
 min library (in OpenSTA ``read_liberty -max`` and ``read_liberty -min``), and propagate the chip's clocks into
@@ -358,8 +359,8 @@ The model is approximate in these ways:
 - ``write_timing_model`` leaves the SDC's derates out, so its arcs are nominal. The input arcs above equal flat timing
   without derates to 0.01 ps, while flat timing with the block's 5% derates (10% on the SRAMs) read 39.0 ps less
   setup slack and 38.2 ps less hold slack on ``crd_count[0]``. The chip must derate the block's arcs itself.
-- The early model's move is measured at 10 fF. Far from that load the early and late paths may differ by more or
-  less, as the slew into the last stage differs between them.
+- The early model moves each output's table by one figure for each edge, measured at one load. Far from that load
+  the early and late paths may differ by more or less, as the slew into the last stage differs between them.
 - It is of the ``func`` mode. ``scan_en`` and ``scan_mode`` are held at 0, so they have no arcs and ``scan_out`` is
   constant. The ``eng_off`` and ``shift`` modes have no model, and are timed flat with their SDC.
 - The input constraints are scalar. They do not follow the transition at the pin or at the clock pin, so a slow

@@ -56,8 +56,8 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir
 # EARLY CLOCK-TO-OUTPUT
 # write_timing_model gives each output one clock-to-output table, taken from the late arrival, so
 # hold at the next level read the output req_valid of run r14 99 ps late at the slow corner. The
-# early and late arrival of every output are measured here at the SDC's load, without derates as
-# in the model, and scripts/early_liberty.py moves the model's tables by their difference. The
+# early and late arrival of every output are measured once the model is written, without derates
+# as in the model, and scripts/early_liberty.py moves the model's tables by their difference. The
 # load is not varied, because a load set after the SPEF is timed wrongly until it is read again.
 unset_timing_derate
 file mkdir $views_dir/logs
