@@ -98,12 +98,16 @@ kit of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `make model` needs
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, sign-off's early checks on the placed database, and the floorplan and scan check with its fault cases |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, sign-off's early checks on the placed database, the floorplan and scan check with its fault cases, and the synthesis reproducibility check with its fault case; the bench and a second synthesis run beside the flow |
 | `make place` | synthesis, floorplan, power grid, global placement, scan and detailed placement into `build/a2a_pull/` |
-| `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock trees, global route, detailed route, the ECO (timing repair on the extracted routed database, then a second whole detailed route in a session of its own), and fill with the final database, DEF, netlist and GDS |
+| `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock trees, global route, detailed route, the ECO (timing repair on the extracted routed database, then an incremental route of a clean layout, or a whole second route of one that the route stage left with violations, in a session of its own), and fill with the final database, DEF, netlist and GDS |
 | `make signoff` | everything up to the GDS, then `signoff run signoff/a2a_pull.toml --record` (its figures go to `runs/signoff.csv`) in the background, beside the project's own checks on the final database, each of which runs even when an earlier one fails |
 | `make own-checks`, `make own-faults`, `make check-ir`, `make check-slvt-final`, `make check-floorplan-final` | the own checks alone: power-down four-state simulation, reset X, scan shift, idle power, IR drop at 1.25 times full-load power, SLVT share, and floorplan, utilization and scan targets, with the fault case of each |
 | `make model` | both Murphi models |
+| `make handoff` | the hand-off views of the final database in `build/a2a_pull/handoff/` with a manifest (see the integration notes) |
+| `make check-handoff-model`, `make check-handoff-model-fault` | the timing model in a wrapper top against flat timing of the routed database, and its fault case |
+| `make check-synth-repro`, `make check-synth-repro-fault` | two syntheses side by side, which must write the same netlist, and its fault case |
+| `make layout-picture` | the layout picture of a final database (`LAYOUT_DB`, `LAYOUT_PNG`) |
 
 Every stage saves its database in the build folder, and a stage runs again only when the content of its inputs or
 settings changes. `THREADS` sets the thread count of every tool (CI uses 14), and `FLOW_BUILD` the build folder.
