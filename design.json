@@ -5,6 +5,7 @@
     "rtl/cell_sync.v",
     "rtl/cell_flop.v",
     "rtl/cell_reset_sync.v",
+    "rtl/reset_copy.v",
     "rtl/iso_clamp.v",
     "rtl/sram_256x64.v",
     "rtl/sram_256x32.v",

@@ -5,6 +5,7 @@ module a2a_engine #(
   input  wire         clk,
   input  wire         reset_n,
   input  wire         scan_en,
+  input  wire         scan_mode,
   // RESPONSES
   input  wire         rsp_valid,
   input  wire [31:0]  rsp_hdr,
@@ -126,10 +127,80 @@ module a2a_engine #(
   wire         update_ready;
   wire         hold_responses;
 
+  // RESET COPIES
+  // The engine reset is registered once more in each region, so that no reset net runs from the always-on control
+  // to every clock-gate enable. All copies take the same edge, so the engine leaves reset one cycle after the
+  // always-on side releases it, and enters it one engine clock edge after it is asserted.
+  localparam UNITS        = 8;
+  localparam PEER_GROUPS  = 32;              // 8 peers each
+  localparam TAG_GROUPS   = TAGS / 8;
+  localparam SLICES       = 16;              // 32 bits of the spare and output registers each
+  localparam ENTRY_GROUPS = 8;               // 16 staging sideband entries each
+
+  localparam CONTROL    = 0;                 // engine registers, busy and idle
+  localparam SCHED      = 1;
+  localparam CURSOR     = 2;
+  localparam TAG_ALLOC  = 3;
+  localparam TAG_TABLE  = 4;
+  localparam RSP_PIPE   = 5;
+  localparam STAGE_BUF  = 6;
+  localparam BYTE_COUNT = 7;
+
+  wire [UNITS-1:0]        unit_reset_n;
+  wire [PEER_GROUPS-1:0]  peer_reset_n;
+  wire [TAG_GROUPS-1:0]   tag_reset_n;
+  wire [SLICES-1:0]       slice_reset_n;
+  wire [ENTRY_GROUPS-1:0] entry_reset_n;
+
+  reset_copy #(
+    .COPIES (UNITS)
+  ) u_unit_reset (
+    .clk         (clk),
+    .reset_in_n  (reset_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (unit_reset_n)
+  );
+
+  reset_copy #(
+    .COPIES (PEER_GROUPS)
+  ) u_peer_reset (
+    .clk         (clk),
+    .reset_in_n  (reset_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (peer_reset_n)
+  );
+
+  reset_copy #(
+    .COPIES (TAG_GROUPS)
+  ) u_tag_reset (
+    .clk         (clk),
+    .reset_in_n  (reset_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (tag_reset_n)
+  );
+
+  reset_copy #(
+    .COPIES (SLICES)
+  ) u_slice_reset (
+    .clk         (clk),
+    .reset_in_n  (reset_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (slice_reset_n)
+  );
+
+  reset_copy #(
+    .COPIES (ENTRY_GROUPS)
+  ) u_entry_reset (
+    .clk         (clk),
+    .reset_in_n  (reset_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (entry_reset_n)
+  );
+
   // ENGINE REGISTERS
   eng_regs u_eng_regs (
     .clk             (clk),
-    .reset_n         (reset_n),
+    .reset_n         (unit_reset_n[CONTROL]),
     .ereg_req        (ereg_req),
     .ereg_write      (ereg_write),
     .ereg_addr       (ereg_addr),
@@ -167,7 +238,8 @@ module a2a_engine #(
   // ISSUE PATH
   sched u_sched (
     .clk             (clk),
-    .reset_n         (reset_n),
+    .reset_n         (unit_reset_n[SCHED]),
+    .peer_reset_n    (peer_reset_n),
     .scan_en         (scan_en),
     .peer_count      (peer_count),
     .inflight_cap    (inflight_cap),
@@ -193,7 +265,7 @@ module a2a_engine #(
 
   cursor u_cursor (
     .clk             (clk),
-    .reset_n         (reset_n),
+    .reset_n         (unit_reset_n[CURSOR]),
     .handover_valid  (handover_valid),
     .handover_peer   (handover_peer),
     .cursor_room     (cursor_room),
@@ -233,7 +305,7 @@ module a2a_engine #(
     .TAGS (TAGS)
   ) u_tag_alloc (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (unit_reset_n[TAG_ALLOC]),
     .tag_claim   (tag_claim),
     .tag_ready   (tag_ready),
     .tag_next    (tag_next),
@@ -249,7 +321,8 @@ module a2a_engine #(
     .TAGS (TAGS)
   ) u_tag_table (
     .clk              (clk),
-    .reset_n          (reset_n),
+    .reset_n          (unit_reset_n[TAG_TABLE]),
+    .tag_reset_n      (tag_reset_n),
     .scan_en          (scan_en),
     .tag_claim        (tag_claim),
     .tag_next         (tag_next),
@@ -275,7 +348,7 @@ module a2a_engine #(
   // RESPONSE PATH
   rsp_pipe u_rsp_pipe (
     .clk              (clk),
-    .reset_n          (reset_n),
+    .reset_n          (unit_reset_n[RSP_PIPE]),
     .scan_en          (scan_en),
     .rsp_valid        (rsp_valid),
     .rsp_hdr          (rsp_hdr),
@@ -311,7 +384,9 @@ module a2a_engine #(
 
   stage_buf u_stage_buf (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (unit_reset_n[STAGE_BUF]),
+    .slice_reset_n  (slice_reset_n),
+    .entry_reset_n  (entry_reset_n),
     .scan_en        (scan_en),
     .write_valid    (write_valid),
     .write_data     (write_data),
@@ -336,7 +411,7 @@ module a2a_engine #(
 
   byte_count u_byte_count (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (unit_reset_n[BYTE_COUNT]),
     .update_valid   (update_valid),
     .update_peer    (update_peer),
     .update_length  (update_length),
@@ -366,7 +441,7 @@ module a2a_engine #(
   assign tags_free = tags_in_use == 9'd0;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!unit_reset_n[CONTROL]) begin
       busy <= 1'b0;
       idle <= 1'b0;
     end else begin

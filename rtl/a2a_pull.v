@@ -277,6 +277,7 @@ module a2a_pull #(
     .clk          (engine_clk),
     .reset_n      (engine_reset_n),
     .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
     .rsp_valid    (rsp_valid),
     .rsp_hdr      (rsp_hdr),
     .rsp_data     (rsp_data),

@@ -2,6 +2,7 @@
 module sched (
   input  wire       clk,
   input  wire       reset_n,
+  input  wire [31:0] peer_reset_n,           // copy of reset_n for each group of 8 peers
   input  wire       scan_en,
   // CONFIGURATION
   input  wire [8:0] peer_count,
@@ -71,6 +72,7 @@ module sched (
     for (peer = 0; peer < PEERS; peer = peer + 1) begin : g_peer
       localparam [7:0] PEER_ID = peer;
 
+      wire       group_reset_n = peer_reset_n[peer / 8];
       wire       select_activate;
       wire       select_complete;
       wire       count_write;
@@ -99,7 +101,7 @@ module sched (
       assign still_open = ~last & below_cap & (count != cap_less_one);
 
       always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!group_reset_n) begin
           handed <= 1'b0;
           closing <= 1'b0;
           done <= 1'b0;
@@ -114,8 +116,8 @@ module sched (
       assign select_complete = complete & (complete_peer == PEER_ID);
 
       // A hand-over and a read end of one peer in one cycle cancel, so the gate stays closed.
-      assign count_write = (handed ^ done) | ~reset_n;
-      assign flag_write = handed | select_activate | select_complete | ~reset_n;
+      assign count_write = (handed ^ done) | ~group_reset_n;
+      assign flag_write = handed | select_activate | select_complete | ~group_reset_n;
 
       cell_icg u_count_gate (
         .clk         (clk),
@@ -133,7 +135,7 @@ module sched (
 
       // A peer handed over has fewer than INFLIGHT_CAP reads in flight, so the increment cannot wrap.
       always @(posedge count_clk) begin
-        if (!reset_n) begin
+        if (!group_reset_n) begin
           count <= 8'd0;
         end else if (handed) begin
           count <= count + 8'd1;
@@ -143,7 +145,7 @@ module sched (
       end
 
       always @(posedge flag_clk) begin
-        if (!reset_n) begin
+        if (!group_reset_n) begin
           active <= 1'b0;
           finished <= 1'b0;
           last <= 1'b0;

@@ -2,6 +2,8 @@
 module stage_buf (
   input  wire         clk,
   input  wire         reset_n,
+  input  wire [15:0]  slice_reset_n,     // copy of reset_n for each 32-bit slice of the output stage
+  input  wire [7:0]   entry_reset_n,     // copy of reset_n for each group of 16 sideband entries
   input  wire         scan_en,
 
   // STAGING WRITE
@@ -156,7 +158,7 @@ module stage_buf (
 
       cell_icg u_side_gate (
         .clk         (clk),
-        .enable      ((write_valid & (write_entry == ENTRY_ID)) | ~reset_n),
+        .enable      ((write_valid & (write_entry == ENTRY_ID)) | ~entry_reset_n[entry / 16]),
         .test_enable (scan_en),
         .gated_clk   (side_clk)
       );
@@ -333,14 +335,14 @@ module stage_buf (
     for (copy = 0; copy < SLICES; copy = copy + 1) begin : g_copy
       cell_flop u_spare_valid (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (slice_reset_n[copy]),
         .data_in  (offer_valid & ~out_load),
         .data_out (spare_valid_copy[copy])
       );
 
       cell_flop u_head (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (slice_reset_n[copy]),
         .data_in  (head ^ head_take),
         .data_out (head_copy[copy])
       );
@@ -365,13 +367,13 @@ module stage_buf (
 
       cell_icg u_spare_gate (
         .clk         (clk),
-        .enable      (spare_load | ~reset_n),
+        .enable      (spare_load | ~slice_reset_n[slice]),
         .test_enable (scan_en),
         .gated_clk   (slice_clk)
       );
 
       always @(posedge slice_clk) begin
-        if (!reset_n) begin
+        if (!slice_reset_n[slice]) begin
           data <= 32'd0;
         end else begin
           data <= part_source;
@@ -412,13 +414,13 @@ module stage_buf (
 
       cell_icg u_out_gate (
         .clk         (clk),
-        .enable      (out_load | ~reset_n),
+        .enable      (out_load | ~slice_reset_n[slice]),
         .test_enable (scan_en),
         .gated_clk   (slice_clk)
       );
 
       always @(posedge slice_clk) begin
-        if (!reset_n) begin
+        if (!slice_reset_n[slice]) begin
           data    <= 32'd0;
           enables <= 4'd0;
         end else begin

@@ -4,6 +4,7 @@ module tag_table #(
 ) (
   input  wire         clk,
   input  wire         reset_n,
+  input  wire [TAGS/8-1:0] tag_reset_n,  // copy of reset_n for each group of 8 tags
   input  wire         scan_en,
 
   // CLAIM
@@ -50,6 +51,7 @@ module tag_table #(
     for (tag = 0; tag < TAGS; tag = tag + 1) begin : g_tag
       localparam [8:0] TAG_ID = tag;
 
+      wire       group_reset_n = tag_reset_n[tag / 8];
       wire       claim_hit = tag_claim & (tag_next == TAG_ID);
       wire       beat_hit  = beat_write & (beat_tag == TAG_ID);
       wire       count_clk;
@@ -60,20 +62,20 @@ module tag_table #(
 
       cell_icg u_count_gate (
         .clk         (clk),
-        .enable      (beat_hit | ~reset_n),
+        .enable      (beat_hit | ~group_reset_n),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
       );
 
       cell_icg u_field_gate (
         .clk         (clk),
-        .enable      (claim_hit | ~reset_n),
+        .enable      (claim_hit | ~group_reset_n),
         .test_enable (scan_en),
         .gated_clk   (field_clk)
       );
 
       always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!group_reset_n) begin
           active <= 1'b0;
         end else if (claim_hit) begin
           active <= 1'b1;
