@@ -221,6 +221,35 @@ on the per-tag and per-peer banks and on the staging sideband include the reset 
 Each reset passes a synchronizer that asserts at once and releases on its second edge. On ``clk``, a second
 synchronizer stage aligns the release of each reset before it reaches the clamp, engine-reset and routing flops.
 
+The engine reset leaves ``aon_ctrl`` from one flop, and inside the engine it is registered again for each region on
+the engine clock. There are 80 copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copies
+     - Serve
+   * - 8
+     - one unit each: engine registers with busy and idle, ``sched``, ``cursor``, ``tag_alloc``, ``tag_table``,
+       ``rsp_pipe``, ``stage_buf``, ``byte_count``
+   * - 32
+     - 8 peers each of ``sched`` (count and flag gates, selects, count and flags)
+   * - 16
+     - 8 tags each of ``tag_table`` (count and field gates, active flag)
+   * - 16
+     - one 32-bit slice each of the spare and output registers of ``stage_buf``, with its select copies
+   * - 8
+     - 16 sideband entries each of ``stage_buf`` (their gates)
+
+Run r14 missed setup by 21.4 ps on 25 count gates of ``sched``, all on the one net from ``engine_reset`` in
+``aon_ctrl`` to every gate enable. A copy drives only the gates and flops of its region, and it is a kit flop, since
+Yosys merges equal registers. All copies take the same edge and hold the same value in every cycle, so the engine
+takes the reset one engine clock edge later than before, both when it is asserted and when it is released. The
+engine clock runs through the release, so the engine still has at least 15 edges in reset after every power-up or
+reset, as before, and runs 15 cycles before the clamps open instead of 16. Ports see no change, because the clamps are
+closed throughout. ``scan_mode`` is ORed in after each copy, so the reset stays released through a scan shift
+whatever the chain has left in the copy.
+
 .. list-table::
    :header-rows: 1
 
@@ -231,7 +260,8 @@ synchronizer stage aligns the release of each reset before it reaches the clamp,
    * - ``rst_n`` rises
      - ``crd_count`` sampled from the third ``clk`` edge and added at the fourth, ``clk`` side out of reset at the
        fourth, ``CLK_UP`` at the fifth;
-       the engine reset releases 16 cycles later and the clamps open 16 cycles after that
+       the engine reset releases 16 cycles later, the engine leaves reset one cycle after that, and the clamps open
+       16 cycles after the release
    * - ``reg_rst_n`` falls
      - clamps close and the engine reset asserts at the third ``clk`` edge (at most 3.3 ns); ``pwr_req`` falls at most
        17.5 ns after ``reg_rst_n``
@@ -357,7 +387,7 @@ Test
 
 Scan flops replace the plain flops after global placement, by an odb script, since the kit's scan flop has no
 asynchronous reset. The reset and crossing synchronizers stay off the chains and are listed in
-``build/a2a_pull/reports/scan_excluded.tsv``. There are 18 chains, stitched by location: 16 in the engine on the
+``build/a2a_pull/reports/scan_excluded.tsv``. The engine reset copies are scan flops on the engine chains. There are 18 chains, stitched by location: 16 in the engine on the
 engine clock and one each on ``clk`` and ``reg_clk`` along the always-on arm. No chain crosses a domain or a clock.
 The kit's scan flop has only an inverted output, so a chain inverts at every flop.
 

@@ -373,6 +373,77 @@ Survivors (all 4 named by the check):
 
 The mutants check took 4 min (237 s) with 6 threads, the bench check 34 s and the coverage check 47 s.
 
+Engine reset copies
+-------------------
+
+Commit ``e708870`` registers the engine reset again for each region of the engine (see the Clocks and resets section
+of the design plan). We reran the CI checks on it, ``signoff run signoff/a2a_pull.toml --only
+lock,design,bench,coverage,mutants -j 3``, with the bench unchanged. ``lock`` was not applicable, since the worktree it
+ran in has no lock folder beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run r14 (RTL of ``82748a1``)
+     - With the copies
+   * - ``design``
+     - pass
+     - 14 of 14 items
+   * - ``bench``
+     - 16 of 16 items, every run passes
+     - 16 of 16 items, every run passes (172 s)
+   * - ``coverage``
+     - 99.46% of lines, 98.65% of branches
+     - 99.46% of lines (919 of 924), 98.65% of branches (440 of 446), uncovered only where the Coverage table says (189 s)
+   * - ``mutants``, all modules
+     - 29 of 30
+     - 28 of 30, one more proved equivalent and drawn again (516 s)
+   * - ``mutants``, control logic
+     - 17 of 20
+     - 17 of 20
+
+The five survivors are 8 (inverted clock into the field gate of tag 121, as mutant 7 above), 99 (tag macro 0 read
+for the upper tag bits, as 98), 106 (``BYTES`` decode taken for writes, as 104) and two new ones. Mutant 19 takes the
+reset out of the enable of the R2 clock gate in the response path, and mutant 107 holds the copy of output slice 1
+released. Each leaves only data flops uncleared behind a valid flag that is reset, so no port shows a difference.
+
+A throwaway monitor bound into the bench (not kept) counted the engine clock edges in each engine reset of
+``reset_clk``, ``reset_reg``, ``reset_min`` and ``power_cycle``. The copies were in reset for at least 15 edges, as
+many as the reset from ``aon_ctrl``, all 80 copies were equal at every edge, and the clamps opened 15 ``clk`` edges
+after the copies released.
+
+``make synth THREADS=3`` kept all 80 copies as separate flops. Sign-off's RTL check on that netlist (``--only rtl``,
+with the netlist loaded into a database without placement, since the check reads a database) passed all 7 items:
+23,663 of 23,664 register next states proved, 839 outputs, every clock, reset and macro input, and 1 of 73,362
+compare points (``u_engine.u_eng_regs.word[9]``, as in run r14) rests on 64 random runs of 20,000 cycles with no
+difference. The own reset-X check passed on the same netlist (1,315 samples), and its fault case failed as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis figure
+     - ``aadbc5f``, synthesized again here
+     - With the copies
+   * - Standard cells
+     - 99,165
+     - 97,729
+   * - Flops
+     - 23,570
+     - 23,653
+   * - Buffers
+     - 9,313
+     - 8,711
+   * - Standard-cell area (um2)
+     - 14,081.6
+     - 14,021.4
+
+The synthesis of ``aadbc5f`` gave run r14's ``synth_cells`` of 99,165 exactly. The flops grow by the 80 copies and by
+three registers that synthesis had merged with equal ones and now keeps, since their resets come from different
+copies (``u_tag_alloc.claimed``, which equals the cursor's ``store_valid``, and the two bits of
+``u_tag_table.read_macro``). Buffers fell by 602 and other logic cells by 834. We did not trace which nets they came
+from.
+
 Limits
 ------
 
