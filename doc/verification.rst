@@ -378,7 +378,7 @@ Engine reset copies
 
 Commit ``e708870`` registers the engine reset again for each region of the engine (see the Clocks and resets section
 of the design plan). We reran the CI checks on it, ``signoff run signoff/a2a_pull.toml --only
-lock,design,bench,coverage,mutants -j 3``, with the bench unchanged. ``lock`` was not applicable, since the worktree it
+lock,design,bench,coverage,mutants -j 3``, with the bench unchanged. ``lock`` was not applicable, since the checkout it
 ran in has no lock folder beside it.
 
 .. list-table::
