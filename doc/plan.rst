@@ -222,7 +222,7 @@ Each reset passes a synchronizer that asserts at once and releases on its second
 synchronizer stage aligns the release of each reset before it reaches the clamp, engine-reset and routing flops.
 
 The engine reset leaves ``aon_ctrl`` from one flop, and inside the engine it is registered again for each region on
-the engine clock. There are 80 copies:
+the engine clock. There are 81 copies:
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +236,9 @@ the engine clock. There are 80 copies:
      - 8 peers each of ``sched`` (count and flag gates, selects, count and flags)
    * - 16
      - 8 tags each of ``tag_table`` (count and field gates, active flag)
-   * - 16
-     - one 32-bit slice each of the spare and output registers of ``stage_buf``, with its select copies
+   * - 17
+     - one 32-bit slice each of the spare and output registers of ``stage_buf``, with its select copies, and one for
+       the side fields of both registers
    * - 8
      - 16 sideband entries each of ``stage_buf`` (their gates)
 

@@ -134,7 +134,7 @@ module a2a_engine #(
   localparam UNITS        = 8;
   localparam PEER_GROUPS  = 32;              // 8 peers each
   localparam TAG_GROUPS   = TAGS / 8;
-  localparam SLICES       = 16;              // 32 bits of the spare and output registers each
+  localparam SLICES       = 17;              // 32 bits of the spare and output registers each, and their side fields
   localparam ENTRY_GROUPS = 8;               // 16 staging sideband entries each
 
   localparam CONTROL    = 0;                 // engine registers, busy and idle

@@ -2,7 +2,7 @@
 module stage_buf (
   input  wire         clk,
   input  wire         reset_n,
-  input  wire [15:0]  slice_reset_n,     // copy of reset_n for each 32-bit slice of the output stage
+  input  wire [16:0]  slice_reset_n,     // copy of reset_n for each 32-bit slice of the output stage, then its side fields
   input  wire [7:0]   entry_reset_n,     // copy of reset_n for each group of 16 sideband entries
   input  wire         scan_en,
 
@@ -388,13 +388,13 @@ module stage_buf (
 
   cell_icg u_spare_side_gate (
     .clk         (clk),
-    .enable      (spare_load | ~reset_n),
+    .enable      (spare_load | ~slice_reset_n[SLICES]),
     .test_enable (scan_en),
     .gated_clk   (spare_side_clk)
   );
 
   always @(posedge spare_side_clk) begin
-    if (!reset_n) begin
+    if (!slice_reset_n[SLICES]) begin
       spare_side <= {SIDE{1'b0}};
     end else begin
       spare_side <= source_side;
@@ -438,13 +438,13 @@ module stage_buf (
 
   cell_icg u_out_side_gate (
     .clk         (clk),
-    .enable      (out_load | ~reset_n),
+    .enable      (out_load | ~slice_reset_n[SLICES]),
     .test_enable (scan_en),
     .gated_clk   (out_side_clk)
   );
 
   always @(posedge out_side_clk) begin
-    if (!reset_n) begin
+    if (!slice_reset_n[SLICES]) begin
       out_addr   <= 58'd0;
       out_last   <= 1'b0;
       out_peer   <= 8'd0;
