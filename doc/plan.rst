@@ -388,9 +388,10 @@ Test
 
 Scan flops replace the plain flops after global placement, by an odb script, since the kit's scan flop has no
 asynchronous reset. The reset and crossing synchronizers stay off the chains and are listed in
-``build/a2a_pull/reports/scan_excluded.tsv``. The engine reset copies are scan flops on the engine chains. There are 18 chains, stitched by location: 16 in the engine on the
-engine clock and one each on ``clk`` and ``reg_clk`` along the always-on arm. No chain crosses a domain or a clock.
-The kit's scan flop has only an inverted output, so a chain inverts at every flop.
+``build/a2a_pull/reports/scan_excluded.tsv``. The engine reset copies are scan flops on the engine chains. There are
+18 chains, stitched by location: 16 in the engine on the engine clock and one each on ``clk`` and ``reg_clk`` along
+the always-on arm. No chain crosses a domain or a clock. The kit's scan flop has only an inverted output, so a chain
+inverts at every flop.
 
 The engine chains are built from pieces of at most 256 flops that share one clock gate. A shift path between two
 gates crosses two branches of the tree, and a trial tree with chains stitched by location alone left 18,900 shift

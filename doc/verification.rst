@@ -376,10 +376,12 @@ The mutants check took 4 min (237 s) with 6 threads, the bench check 34 s and th
 Engine reset copies
 -------------------
 
-Commit ``e708870`` registers the engine reset again for each region of the engine (see the Clocks and resets section
-of the design plan). We reran the CI checks on it, ``signoff run signoff/a2a_pull.toml --only
-lock,design,bench,coverage,mutants -j 3``, with the bench unchanged. ``lock`` was not applicable, since the checkout it
-ran in has no lock folder beside it.
+Commit ``e708870`` registers the engine reset again for each region of the engine, and ``eac1bf6`` gives the side
+fields of the stage buffer's output registers a copy of their own (see the Clocks and resets section of the design
+plan). Every figure here is from ``eac1bf6`` unless the text names ``e708870``. We reran the CI checks on it,
+``signoff run signoff/a2a_pull.toml --only lock,design,bench,coverage,mutants -j 3``, with the bench unchanged.
+``lock`` was not applicable, since the checkout it ran in has no lock folder beside it. ``e708870`` gave the same
+figures and the same survivors.
 
 .. list-table::
    :header-rows: 1
@@ -392,13 +394,13 @@ ran in has no lock folder beside it.
      - 14 of 14 items
    * - ``bench``
      - 16 of 16 items, every run passes
-     - 16 of 16 items, every run passes (172 s)
+     - 16 of 16 items, every run passes
    * - ``coverage``
      - 99.46% of lines, 98.65% of branches
-     - 99.46% of lines (919 of 924), 98.65% of branches (440 of 446), uncovered only where the Coverage table says (189 s)
+     - 99.46% of lines (919 of 924), 98.65% of branches (440 of 446), uncovered only where the Coverage table says
    * - ``mutants``, all modules
      - 29 of 30
-     - 28 of 30, one more proved equivalent and drawn again (516 s)
+     - 28 of 30, one more proved equivalent and drawn again
    * - ``mutants``, control logic
      - 17 of 20
      - 17 of 20
@@ -410,12 +412,12 @@ released. Each leaves only data flops uncleared behind a valid flag that is rese
 
 A throwaway monitor bound into the bench (not kept) counted the engine clock edges in each engine reset of
 ``reset_clk``, ``reset_reg``, ``reset_min`` and ``power_cycle``. The copies were in reset for at least 15 edges, as
-many as the reset from ``aon_ctrl``, all 80 copies were equal at every edge, and the clamps opened 15 ``clk`` edges
+many as the reset from ``aon_ctrl``, all 81 copies were equal at every edge, and the clamps opened 15 ``clk`` edges
 after the copies released.
 
-``make synth THREADS=3`` kept all 80 copies as separate flops. Sign-off's RTL check on that netlist (``--only rtl``,
+``make synth THREADS=3`` kept all 81 copies as separate flops. Sign-off's RTL check on that netlist (``--only rtl``,
 with the netlist loaded into a database without placement, since the check reads a database) passed all 7 items:
-23,663 of 23,664 register next states proved, 839 outputs, every clock, reset and macro input, and 1 of 73,362
+23,664 of 23,665 register next states proved, 839 outputs, every clock, reset and macro input, and 1 of 73,365
 compare points (``u_engine.u_eng_regs.word[9]``, as in run r14) rests on 64 random runs of 20,000 cycles with no
 difference. The own reset-X check passed on the same netlist (1,315 samples), and its fault case failed as expected.
 
@@ -427,22 +429,67 @@ difference. The own reset-X check passed on the same netlist (1,315 samples), an
      - With the copies
    * - Standard cells
      - 99,165
-     - 97,729
+     - 97,627
    * - Flops
      - 23,570
-     - 23,653
+     - 23,654
    * - Buffers
      - 9,313
-     - 8,711
+     - 8,659
    * - Standard-cell area (um2)
      - 14,081.6
-     - 14,021.4
+     - 14,021.1
 
-The synthesis of ``aadbc5f`` gave run r14's ``synth_cells`` of 99,165 exactly. The flops grow by the 80 copies and by
+The synthesis of ``aadbc5f`` gave run r14's ``synth_cells`` of 99,165 exactly. The flops grow by the 81 copies and by
 three registers that synthesis had merged with equal ones and now keeps, since their resets come from different
 copies (``u_tag_alloc.claimed``, which equals the cursor's ``store_valid``, and the two bits of
-``u_tag_table.read_macro``). Buffers fell by 602 and other logic cells by 834. We did not trace which nets they came
+``u_tag_table.read_macro``). Buffers fell by 654 and other logic cells by 884. We did not trace which nets they came
 from.
+
+We placed ``aadbc5f`` and both commits with ``make place THREADS=3`` and timed the reset paths on each
+``6_dplace.odb`` with the flow's functional SDC, the slow corner and placement parasitics. The clocks are ideal
+there, so the gates' earlier clock after the tree, which made run r14 miss, is not in these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After detailed placement (ps)
+     - ``aadbc5f``
+     - ``e708870``
+     - ``eac1bf6``
+   * - Setup WNS of the design (TNS 0 in each)
+     - +1.0
+     - +3.9
+     - +2.0
+   * - Worst count-gate enable of ``sched``: arrival and slack
+     - 940.8, +75.4
+     - 515.8, +501.4
+     - 547.6, +469.8
+   * - Worst gate enable reached from the engine reset
+     - +75.4 (count gate of peer 157)
+     - +132.9 (output side gate of ``stage_buf``)
+     - +409.7 (buffer 1 gate of ``stage_buf``)
+   * - Worst flop input reached from the engine reset
+     - +37.4 (``u_sched.eligible_upper[234]``)
+     - +65.9 (``u_byte_count.counted[55]``)
+     - +119.9 (a sideband word of ``stage_buf``)
+   * - ``engine_reset`` to the worst copy
+     - no copies
+     - not timed
+     - +452.9 (arrival 556.9)
+
+In ``aadbc5f`` the count-gate path ran from ``engine_reset`` through the OR with ``scan_mode``, an inverter and six
+buffers to the AO21 pair at the gate. With the copies, the gate is fed from the copy of its peer group through an AND
+with ``scan_mode`` and two buffers, and the copies themselves are reached from ``engine_reset`` with more than 450 ps
+to spare. The 393 ps gained at the worst count gate is well above the 21.4 ps that run r14 missed by, but the clock
+tree, routing and extraction of a whole run are still to show it.
+
+On ``e708870`` the stage buffer's shared copy served about 1,650 flops and gates, and its buffer chain left the
+output side gate at +132.9 ps, the only gate enable below +347 ps. ``eac1bf6`` moved that gate and the spare side
+gate, with their registers, to a copy of their own. The flow swapped every copy for a scan flop and stitched it into
+an engine chain (none is in ``scan_excluded.tsv``). On the placed database of ``e708870`` the own power-down check
+passed (no unknown output, no unknown always-on input while isolated, 18 bases read back) and the scan shift check
+delivered on 18 of 18 chains.
 
 Limits
 ------
