@@ -487,9 +487,11 @@ tree, routing and extraction of a whole run are still to show it.
 On ``e708870`` the stage buffer's shared copy served about 1,650 flops and gates, and its buffer chain left the
 output side gate at +132.9 ps, the only gate enable below +347 ps. ``eac1bf6`` moved that gate and the spare side
 gate, with their registers, to a copy of their own. The flow swapped every copy for a scan flop and stitched it into
-an engine chain (none is in ``scan_excluded.tsv``). On the placed database of ``e708870`` the own power-down check
+an engine chain (none is in ``scan_excluded.tsv``). On the placed database of each commit the own power-down check
 passed (no unknown output, no unknown always-on input while isolated, 18 bases read back) and the scan shift check
-delivered on 18 of 18 chains.
+delivered on 18 of 18 chains. These checks normally read ``final.odb``, which we did not build. Run on the
+synthesized netlist, the power-down check takes each cell's domain from its name, and it reports 224 unnamed engine
+buffers as unknown always-on inputs, on ``aadbc5f``'s netlist as on these.
 
 Limits
 ------
