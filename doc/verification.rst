@@ -490,8 +490,9 @@ gate, with their registers, to a copy of their own. The flow swapped every copy 
 an engine chain (none is in ``scan_excluded.tsv``). On the placed database of each commit the own power-down check
 passed (no unknown output, no unknown always-on input while isolated, 18 bases read back) and the scan shift check
 delivered on 18 of 18 chains. These checks normally read ``final.odb``, which we did not build. Run on the
-synthesized netlist, the power-down check takes each cell's domain from its name, and it reports 224 unnamed engine
-buffers as unknown always-on inputs, on ``aadbc5f``'s netlist as on these.
+synthesized netlist, the power-down check takes each cell's domain from its name. It then counts engine cells whose
+names lack the ``u_engine`` prefix as always-on, and it reports 224 of their inputs as unknown, on ``aadbc5f``'s
+netlist as on ``e708870``'s.
 
 Limits
 ------
