@@ -5,8 +5,9 @@ Each row is one run of the flow. Figures are from that run's own reports. WNS an
 corner in ``func`` mode, hold the worst hold slack at the fast corner, overflow the global-route overflow, and area the
 standard-cell area.
 
-RTL freeze is at commit ``82748a1``: runs r3 to r16 all used its RTL, and a later change to ``rtl/`` needs a reason
-from a report, a review row or a failing test.
+RTL freeze is at commit ``82748a1``: runs r3 to r19 all used its RTL, and a later change to ``rtl/`` needs a reason
+from a report, a review row or a failing test. The engine reset copies (``e708870``, ``eac1bf6``) are such a change,
+with run r14's setup misses as the reason; no run in this table has used them yet.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +267,34 @@ from a report, a review row or a failing test.
      - 83,640, 23,061, 20,188, 7,357, 5,743, 4,821 and 4,489 router violations after iterations 0 to 6
      - 37 clock gate copies
      - Runs r15 and r16: port buffers, east pin order and clock gate copies
+   * - r17
+     - r14's synthesis; ``293e483`` and ``0f5e05e`` (scan flops before placement, macro clock buffer), ``THREADS=8``
+     - detailed routing (iterations 0 to 9, stopped)
+     - +3.5 after placement, -16.5 after the tree, -19.8 at global route
+     - -0.310 at global route
+     - +4.1 after the tree, -6.4 at global route
+     - 0
+     - 85,485, 23,672, 20,572, 7,230, 5,549, 4,584, 4,009, 3,622, 3,336 and 2,831 router violations after iterations
+       0 to 9
+     - utilization 52.54% after the tree
+     - Runs r17 to r19: the east spot is the sideband register file
+   * - r18
+     - r17's tree; horizontal capacity cut in the east spot at the global route, ``THREADS=4``
+     - global route
+     - -123.8 at global route
+     - -0.503 at global route
+     - -48.8 at global route
+     - 0 (18 extra iterations, 16 after the repair)
+     - not run
+     - spot's horizontal tracks 59% used
+     - Runs r17 to r19: the east spot is the sideband register file
+   * - r19
+     - r17's power grid; ``45d1431`` (sideband blockage), ``THREADS=3``; detailed route at 8 threads
+     - detailed routing
+     - +0.1 after placement, -1.4 after the tree, -6.8 at global route
+     - -0.044 at global route
+     - +7.8 after the tree, -7.2 at global route
+     - 0 (2 extra iterations)
+     - DROUTE_PLACEHOLDER
+     - utilization 52.56% after the tree; spot's horizontal tracks 57% used
+     - Runs r17 to r19: the east spot is the sideband register file

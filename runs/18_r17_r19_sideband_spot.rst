@@ -1,0 +1,278 @@
+Runs r17 to r19: the east spot is the sideband register file
+============================================================
+
+Runs r17 to r19 start from run r14's synthesis, like r15 and r16, so that their figures compare with r16 on the same
+netlist. They ran at this session's commits before the engine reset copies and the synthesis sort, which change the
+netlist, and none of them went past the detailed router.
+
+What fills the spot
+-------------------
+
+We counted, on r16's global route, the route guides of every net inside the east spot (x = 155 to 180 um, y = 65 to
+110 um) against the tracks of each layer there, with each net put in a group by its driver (a script outside the
+repository, guide length along the layer's direction over track length). The spot's horizontal layers were 82 to
+89% full and its vertical layers 2 to 67%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the spot's tracks
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Sideband register file, nets with a pin in the spot
+     - 26%
+     - 13%
+     - 54%
+     - 3%
+     - 30%
+     - 0%
+   * - Sideband register file, nets passing through
+     - 2%
+     - 2%
+     - 12%
+     - 5%
+     - 42%
+     - 1%
+   * - Clock nets
+     - 15%
+     - 20%
+     - 14%
+     - 14%
+     - 3%
+     - 1%
+   * - Placement's repair buffers (the file's select and write-data trees)
+     - 28%
+     - 22%
+     - 4%
+     - 1%
+     - 3%
+     - 0%
+   * - Other engine logic
+     - 11%
+     - 10%
+     - 3%
+     - 2%
+     - 4%
+     - 0%
+   * - All
+     - 82%
+     - 67%
+     - 89%
+     - 25%
+     - 82%
+     - 2%
+
+Bank 1's read and write data, the DMA output slices, the clamp enables and the port buffers each take under 1% of any
+layer there, so turning bank 1 or moving the output slices would not relieve the spot. The spot is the middle of the
+stage buffer's 128-entry sideband register file: 10,112 flops in 128 gated entries (``g_side``), its two 64-to-1 read
+multiplexers, the buffer trees of its read selects and write data, and 128 small clock trees, one for each entry's
+gate. The file reaches from x = 143 to 197 um and y = 56 to 141 um (5th to 95th percentile of its flops). The router's
+violations after iteration 6 in r16 stood in columns at x = 168, 174 and 179 um, under the M5 straps of the power
+grid, where every row's stacked vias from M2 to M5 cut into M3 and M4.
+
+The neighbours have room in the horizontal direction, though their cell density is the same (55 to 61% in 10 um
+bins after detailed placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area (um)
+     - Horizontal tracks used (M2, M4, M6)
+     - Vertical tracks used (M3, M5, M7)
+   * - spot, x 155 to 180, y 65 to 110
+     - 85%
+     - 37%
+   * - west, x 120 to 150, y 65 to 110
+     - 43%
+     - 26%
+   * - east, x 182 to 200, y 65 to 110
+     - 58%
+     - 33%
+   * - north, x 155 to 180, y 110 to 150
+     - 67%
+     - 27%
+   * - south, x 150 to 200, y 30 to 65
+     - 49%
+     - 24%
+
+The placer's routability mode never sees this. Its estimate (RUDY) adds horizontal and vertical demand against both
+directions' capacity, and the spot is at about 60% on that sum. In r14 its routability loop ran all of its 15
+iterations, reached a weighted congestion of 1.056 at best against its target of 1.01, and inflated cell area by
+1.5% in all. With the global router as its estimate (``-routability_use_grt``, a trial on r17's power grid at one
+thread) the loop met its target at the fourth iteration, so it saw no congestion either, and the placer then stopped
+with a floating-point exception (signal 8) in the repair of its second timing-driven iteration.
+
+The tree stage adds to the spot too. Between detailed placement and the tree, the cell area in the spot rose from 658
+to 758 um2 (58.5 to 67.4% of its area), 290 clock buffers and 88 of the tree builder's dummy loads among the new
+cells.
+
+Run r17: scan flops before global placement
+-------------------------------------------
+
+The flow swapped every DFFHQN for its SDFH after global placement, and the SDFH is 25% wider (1.350 against 1.080 um).
+The placer so planned 1,700 um2 less than the legalizer had to place, most of it where the flops are densest. r17
+swaps the flops first (``293e483``) and adds the bank 1 macro clock buffer (``0f5e05e``), at 8 threads to the global
+route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r16
+     - r17
+   * - Setup after detailed placement (slow, placement estimates)
+     - -0.4 ps
+     - +3.5 ps
+   * - Cell density in the spot's 10 um bins after detailed placement
+     - 57 to 61%
+     - 55 to 59%
+   * - Tree stage: setup, hold
+     - -3.3 ps, +7.1 ps
+     - -16.5 ps, +4.1 ps
+   * - Global route: overflow; setup; hold
+     - 0; -15.7 ps; -11.8 ps
+     - 0; -19.8 ps (TNS -310 ps); -6.4 ps
+   * - Spot's tracks used at the global route (M2, M3, M4, M5, M6, M7)
+     - 82, 67, 89, 25, 82, 2%
+     - 81, 64, 91, 28, 83, 1%
+   * - Router violations after iterations 0 to 6 (8 threads)
+     - 83,640; 23,061; 20,188; 7,357; 5,743; 4,821; 4,489
+     - 85,485; 23,672; 20,572; 7,230; 5,549; 4,584; 4,009
+   * - Router violations after iterations 7, 8 and 9
+     - not run
+     - 3,622; 3,336; 2,831 (iteration 9 took 10 minutes; stopped in iteration 10)
+
+The swap is right for the flow, since the placer now plans the area that it places, but it does not relieve the spot:
+the file spreads by about 2 um and the demand there is unchanged.
+
+Run r18: less track capacity in the spot at the global route
+-------------------------------------------------------------
+
+r18 routes r17's tree database globally with the horizontal layers' capacity cut in the spot (x = 155 to 185 um, y =
+60 to 115 um; 15% on M2 and M6, 25% on M4), so that the router's guides leave room there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r17
+     - r18
+   * - Spot's tracks used (M2, M3, M4, M5, M6, M7)
+     - 81, 64, 91, 28, 83, 1%
+     - 70, 73, 65, 48, 33, 24%
+   * - Horizontal; vertical
+     - 85%; 37%
+     - 59%; 53%
+   * - Tracks used in the whole die
+     - 26.1%
+     - 28.4%
+   * - Extra iterations of the global router
+     - 3
+     - 18 before the repair, 16 after it
+   * - Setup; hold after the stage's repair
+     - -19.8 ps; -6.4 ps
+     - -123.8 ps; -48.8 ps
+   * - Stage run time (4 threads against 8)
+     - 800 s
+     - 2,547 s
+
+The guides leave the spot, and the file's own nets go round it: the worst path is a read select of the file through
+five BUFx5 of about 120 ps each on the longer routes. The capacity cut moves the file's wires out of the spot but
+makes them longer, so it is no fix on its own.
+
+Run r19: the sideband file spread at placement
+----------------------------------------------
+
+r19 runs r17's power grid through global placement with a partial blockage at 45% over the middle of the file (x =
+150 to 190 um, y = 55 to 110 um), under the blockage below bank 1 that r13 added, and then through the tree and the
+global route at 3 threads (``45d1431`` with ``0f5e05e``'s clock tree). The file now reaches from x = 132 to 196 um
+and y = 40 to 146 um, and the cell density under the blockage after detailed placement is 25 to 31%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r17
+     - r19
+   * - Setup after detailed placement (slow)
+     - +3.5 ps
+     - +0.1 ps
+   * - Tree stage: setup, hold
+     - -16.5 ps, +4.1 ps
+     - -1.4 ps, +7.8 ps
+   * - Clock pins over 60 ps at the typical corner after the tree (own estimate); macro clock pins
+     - 14, worst 112.2 ps (a register 51 um from its gate); not measured
+     - none, worst 54.6 ps; 24 to 44 ps, bank 1 low 24.4 ps with its own buffer (28.9 um from its leaf)
+   * - Latest ``clk`` port register against the mean at the slow corner after the tree
+     - not measured
+     - 51.3 ps (``u_aon_ctrl.clamp_copy[6]_reg``)
+   * - Global route: overflow; setup (TNS); hold
+     - 0; -19.8 ps (-310 ps); -6.4 ps
+     - 0; -6.8 ps (-43.5 ps); -7.2 ps
+   * - Spot's tracks used (M2, M3, M4, M5, M6, M7)
+     - 81, 64, 91, 28, 83, 1%
+     - 61, 44, 71, 21, 31, 1%
+   * - Horizontal tracks used: spot; west; north-west (x 130 to 155, y 110 to 150); south
+     - 85%; 43%; not measured; 49%
+     - 57%; 47%; 63%; 48%
+   * - Tracks used in the whole die
+     - 26.1%
+     - 26.8%
+   * - Global-route bins over 90% of capacity
+     - 71
+     - 68
+
+This one relieves the spot without moving the trouble: the file's wires stay short, the neighbours stay under two
+thirds of their horizontal tracks, and timing at the global route is better than r17's.
+
+Detailed routing of r19
+-----------------------
+
+RESULT_PLACEHOLDER
+
+Global placement time
+---------------------
+
+CI runs the flow through global placement, which took 1,308 and 1,310 s of CI's 2,088 and 2,094 s in the last
+session. The stage's log has no times, so r17's log was read every 20 s. Of its 1,279 s at 8 threads, 900 s went
+to the first timing-driven iteration, at an overflow of 0.63, and nearly all of that to the rebuffering that the
+placer's timing-driven mode runs after its repair (the table of removed and inserted buffers, 90,003 driver pins),
+on one thread. The 15 routability iterations took about 10 s each and the second timing-driven iteration about
+2 minutes. We tried three ways round it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial on r17's power grid
+     - Global placement
+     - Setup after detailed placement
+   * - As the flow (r17, 8 threads)
+     - 1,279 s
+     - +3.5 ps
+   * - ``set_opt_config -disable_buffer_pruning true`` (2 threads)
+     - the rebuffering table ran as before; stopped
+     - not run
+   * - One timing-driven iteration at an overflow of 0.20 (2 threads)
+     - 1,173 s
+     - +0.7 ps
+   * - No timing-driven mode (1 thread)
+     - 163 s
+     - -123 ps with a TNS of -16,061 ps, repair still running after 9 minutes; stopped
+
+The rebuffering costs about as much wherever it first runs, and the timing that it buys is not recovered later,
+so the placer keeps its two timing-driven iterations. CI now runs the bench and a second synthesis beside the flow
+(``b7fe535``), which hides their 5 to 8 minutes. On 4 cores beside r19's routing, ``.ci/run`` in a clean clone of
+``0d0440f`` passed 6 of 6 steps in 2,076 s, 1,312 s of it in global placement. The aim of 20 minutes is not met.
+
+Not done
+--------
+
+- None of r17 to r19 ran the ECO, the GDS or sign-off, and all three used r14's synthesis, not the netlist of the
+  engine reset copies (``e708870``, ``eac1bf6``) and the sorted synthesis (``2dc6202``).
+- The density of the tree stage's clock buffers in the file (100 um2 in the spot) was not addressed.
+- Moving the sideband file into SRAM macros would remove most of its wiring, but that is an RTL and floorplan change
+  that no run has tried.
