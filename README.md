@@ -27,26 +27,38 @@ drop, slack, clock slew and electrical limits stay open with r14's figures in `s
 passed. The detailed router left 28,847 violations after the two iterations of the ECO's route, and the DRC, LVS and
 routing misses come from them. Setup missed by 21.4 ps on 25 endpoints, and hold passed.
 
-Since r14, each change judged up to the clock tree, the global route or the detailed route on r14's synthesis (record
-"Runs r15 and r16"):
+Since r14, each change was judged up to the clock tree, the global route or the detailed route on r14's synthesis
+(records "Runs r15 and r16" and "Runs r17 to r19"):
 
 - each `dma_data` slice has its byte enables beside it on the east edge (`0722cac`), and an engine clock gate whose
-  registers lie in groups far apart gets a copy for each group (`a34952a`): clock pins over 60 ps at the typical
-  corner after the tree fell from 149 to none on registers, by the flow's own estimate;
+  registers lie in groups far apart gets a copy for each group (`a34952a`), the gate keeping its largest group
+  (`0f5e05e`): in run r19 no clock pin was over 60 ps at the typical corner after the tree (worst 54.6 ps), by the
+  flow's own estimate, where r14's tree had 149;
 - a buffer at every port that switches (`0be45dc`): 1,455 port buffers, where r14's sign-off found 998 ports
   without one;
-- the ECO's whole-design route runs the router's iterations 0 to 6 (`36a54d7`): on r16's global route the router's
-  violations fell from 23,061 after iteration 1 to 4,489 after iteration 6.
+- a macro far from its leaf buffer gets a clock buffer at its pins (`0f5e05e`): bank 1 low at 24 ps in r19, 113 ps
+  in r16;
+- every flop is swapped for its scan twin before global placement, so that the placer plans the area it places
+  (`293e483`);
+- a partial blockage spreads the middle of the sideband register file (`45d1431`), whose own wires had filled 82 to
+  91% of the horizontal tracks of the east spot where the router failed: 57% in r19, with setup -6.8 ps at the
+  global route against -19.8 ps without it;
+- the detailed router runs to its own end, and the ECO routes a clean layout incrementally (`9d60abe`);
+- the engine reset is registered again in 81 copies by region inside the engine (`e708870`, `eac1bf6`), the one RTL
+  change since freeze, with r14's 25 setup misses at the peers' count gates as its reason: bench, coverage and the
+  RTL check pass on it, and the reset paths to the count gates gained about 390 ps after detailed placement;
+- synthesis writes the same netlist byte for byte on every run (`2dc6202`), checked in CI.
 
-None of these has been through a whole `make signoff` yet. What the router leaves after iteration 6 lies almost all
-in one spot of the east area (x = 155 to 180 um, y = 65 to 110 um), where the sideband register file and the DMA
-output stage meet, and that spot is the next placement attempt.
+R19_DR_SUMMARY
+
+None of these has been through a whole `make signoff` yet, so the figures in the table are still r14's where they
+name it.
 
 The table gives each target against the latest measured figure and the run that made it. Open items stand in
 `signoff/pending` with their figures, and the runs are in `runs/`.
 
-RTL freeze is declared at commit `82748a1`: every run from r3 on used its RTL, and a later change to `rtl/` needs a
-reason from a report, a review row or a failing test. Synthesis keeps the RTL's state encoding from `1d042f1`
+RTL freeze is declared at commit `82748a1`: every run from r3 to r19 used its RTL, and a later change to `rtl/` needs
+a reason from a report, a review row or a failing test. The engine reset copies are the one such change so far. Synthesis keeps the RTL's state encoding from `1d042f1`
 (`synth -nofsm`), which the RTL checks of r10 and r14 confirmed.
 
 | Target | Value | Measured | Run |
@@ -66,6 +78,10 @@ reason from a report, a review row or a failing test. Synthesis keeps the RTL's 
 | SLVT share | at most 25% of cells | 0.6% of 108,843 cells | run r14, `make check-slvt-final` |
 | Utilization | 53% on the final layout | 52.7% (window 52.5 to 53.5%) | run r14, `make check-floorplan-final` |
 | Outline | height 1.2 times width | 1.2000 (211.95 x 254.34 um die) | run r14, floorplan check |
+| Die area | at most 53,910 um2 (frozen with the RTL) | 53,907 um2, fixed in the floorplan from `aadbc5f` | floorplan of run r19 and of CI at `0d0440f` |
+| Clock slew at the typical corner | at most 60 ps at register clock pins | sign-off on r14: 155.5 ps on 189 of 23,570 pins; own estimate after the tree in r19: none over 60 ps (54.6 ps), macro clock pins 24 to 44 ps | runs r14 and r19 |
+| Synthesis reproducibility | the same netlist from the same commit | five syntheses at 1, 2 and 8 threads, one sha256; `make check-synth-repro` in CI | record "Synthesis reproducibility", `2dc6202` |
+| CI time | aim of 20 minutes | 2,076 s on 4 cores (6 of 6 steps passed), 1,312 s of it in global placement | `.ci/run` in a clean clone of `0d0440f` |
 | Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r14: `VDD` passes, `VDD_ENG` 2.89%, `VSS` 5.39% (LVS finds `VDD_ENG` shorted to `VSS`); own check at 1.25 times: 1.52% (`VDD`), 1.80% (`VDD_ENG`), 1.78% (`VSS`) | run r14, `make signoff` at `462bf3a` |
 | Idle standard-cell power | at most 15% of full load | 2.2% (0.894 of 41.020 mW, typical, extracted) | run r14, `make signoff` |
 | Power-down four-state simulation | no output or always-on input unknown, bases kept | passes: 0 unknown outputs, 0 unknown always-on inputs while isolated, 18 bases read back | run r14, `make signoff` |
