@@ -18,7 +18,7 @@ giving each file's producer, its SHA-256 and the commit. It reads ``final.odb``,
 ``make final`` left them, and sign-off's report and parasitics as ``make signoff`` left them, and rebuilds nothing.
 The SPEF comes from sign-off when its report names the same ``final.odb``, and from the flow's extraction otherwise.
 The reports need sign-off's report of that database. On r14's database, from an empty folder, ``make -j2 THREADS=1
-handoff`` took 524 s on two cores at commit ``9ab475a``, with nine OpenROAD sessions of 69 to 150 s each.
+handoff`` took 524 s on two cores at commit ``2b61052``, with nine OpenROAD sessions of 69 to 150 s each.
 
 .. list-table::
    :header-rows: 1

@@ -376,11 +376,11 @@ The mutants check took 4 min (237 s) with 6 threads, the bench check 34 s and th
 Engine reset copies
 -------------------
 
-Commit ``e708870`` registers the engine reset again for each region of the engine, and ``eac1bf6`` gives the side
+Commit ``13599bc`` registers the engine reset again for each region of the engine, and ``1e5be7f`` gives the side
 fields of the stage buffer's output registers a copy of their own (see the Clocks and resets section of the design
-plan). Every figure here is from ``eac1bf6`` unless the text names ``e708870``. We reran the CI checks on it,
+plan). Every figure here is from ``1e5be7f`` unless the text names ``13599bc``. We reran the CI checks on it,
 ``signoff run signoff/a2a_pull.toml --only lock,design,bench,coverage,mutants -j 3``, with the bench unchanged.
-``lock`` was not applicable, since the checkout it ran in has no lock folder beside it. ``e708870`` gave the same
+``lock`` was not applicable, since the checkout it ran in has no lock folder beside it. ``13599bc`` gave the same
 figures and the same survivors.
 
 .. list-table::
@@ -455,8 +455,8 @@ there, so the gates' earlier clock after the tree, which made run r14 miss, is n
 
    * - After detailed placement (ps)
      - ``aadbc5f``
-     - ``e708870``
-     - ``eac1bf6``
+     - ``13599bc``
+     - ``1e5be7f``
    * - Setup WNS of the design (TNS 0 in each)
      - +1.0
      - +3.9
@@ -484,15 +484,15 @@ with ``scan_mode`` and two buffers, and the copies themselves are reached from `
 to spare. The 393 ps gained at the worst count gate is well above the 21.4 ps that run r14 missed by, but the clock
 tree, routing and extraction of a whole run are still to show it.
 
-On ``e708870`` the stage buffer's shared copy served about 1,650 flops and gates, and its buffer chain left the
-output side gate at +132.9 ps, the only gate enable below +347 ps. ``eac1bf6`` moved that gate and the spare side
+On ``13599bc`` the stage buffer's shared copy served about 1,650 flops and gates, and its buffer chain left the
+output side gate at +132.9 ps, the only gate enable below +347 ps. ``1e5be7f`` moved that gate and the spare side
 gate, with their registers, to a copy of their own. The flow swapped every copy for a scan flop and stitched it into
 an engine chain (none is in ``scan_excluded.tsv``). On the placed database of each commit the own power-down check
 passed (no unknown output, no unknown always-on input while isolated, 18 bases read back) and the scan shift check
 delivered on 18 of 18 chains. These checks normally read ``final.odb``, which we did not build. Run on the
 synthesized netlist, the power-down check takes each cell's domain from its name. It then counts engine cells whose
 names lack the ``u_engine`` prefix as always-on, and it reports 224 of their inputs as unknown, on ``aadbc5f``'s
-netlist as on ``e708870``'s.
+netlist as on ``13599bc``'s.
 
 Limits
 ------

@@ -83,7 +83,7 @@ Runs
      -
 
 The two ``make synth`` runs at 1 and 8 threads and the first ``make check-synth-repro`` ran the same commands as
-commit ``44fbc4d`` with an earlier comment or none, and the later runs ran that commit's script. The open item's
+commit ``2dc6202`` with an earlier comment or none, and the later runs ran that commit's script. The open item's
 figure of 2,938 lines came from an earlier pair that we did not run again.
 
 Check

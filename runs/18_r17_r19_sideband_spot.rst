@@ -272,7 +272,7 @@ Not done
 --------
 
 - None of r17 to r19 ran the ECO, the GDS or sign-off, and all three used r14's synthesis, not the netlist of the
-  engine reset copies (``e708870``, ``eac1bf6``) and the sorted synthesis (``2dc6202``).
+  engine reset copies (``13599bc``, ``1e5be7f``) and the sorted synthesis (``2dc6202``).
 - The density of the tree stage's clock buffers in the file (100 um2 in the spot) was not addressed.
 - Moving the sideband file into SRAM macros would remove most of its wiring, but that is an RTL and floorplan change
   that no run has tried.

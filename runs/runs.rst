@@ -6,7 +6,7 @@ corner in ``func`` mode, hold the worst hold slack at the fast corner, overflow 
 standard-cell area.
 
 RTL freeze is at commit ``82748a1``: runs r3 to r19 all used its RTL, and a later change to ``rtl/`` needs a reason
-from a report, a review row or a failing test. The engine reset copies (``e708870``, ``eac1bf6``) are such a change,
+from a report, a review row or a failing test. The engine reset copies (``13599bc``, ``1e5be7f``) are such a change,
 with run r14's setup misses as the reason; no run in this table has used them yet.
 
 .. list-table::

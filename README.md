@@ -44,7 +44,7 @@ Since r14, each change was judged up to the clock tree, the global route or the 
   91% of the horizontal tracks of the east spot where the router failed: 57% in r19, with setup -6.8 ps at the
   global route against -19.8 ps without it;
 - the detailed router runs to its own end, and the ECO routes a clean layout incrementally (`9d60abe`);
-- the engine reset is registered again in 81 copies by region inside the engine (`e708870`, `eac1bf6`), the one RTL
+- the engine reset is registered again in 81 copies by region inside the engine (`13599bc`, `1e5be7f`), the one RTL
   change since freeze, with r14's 25 setup misses at the peers' count gates as its reason: bench, coverage and the
   RTL check pass on it, and the reset paths to the count gates gained about 390 ps after detailed placement;
 - synthesis writes the same netlist byte for byte on every run (`2dc6202`), checked in CI.
