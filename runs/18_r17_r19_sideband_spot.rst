@@ -234,6 +234,45 @@ Detailed routing of r19
 
 RESULT_PLACEHOLDER
 
+Run r20: the new netlist to the global route
+--------------------------------------------
+
+r20 is ``make route-global THREADS=6`` in a fresh clone of ``cb6a142`` with an empty build folder: the engine reset
+copies, the sorted synthesis, the scan flops before placement, the sideband blockage and the tree changes together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r19 (r14's synthesis)
+     - r20
+   * - Synthesized cells
+     - 99,165
+     - 97,627 (23,654 flops)
+   * - Setup after detailed placement (slow)
+     - +0.1 ps
+     - +4.6 ps (worst at the output ``dma_data[494]``)
+   * - Tree stage: clock gates split, copies; setup; hold
+     - 21, 22; -1.4 ps; +7.8 ps
+     - 50, 52; -18.8 ps (TNS -18.8 ps); +4.2 ps
+   * - Global route: overflow; setup (TNS); hold
+     - 0; -6.8 ps (-43.5 ps); -7.2 ps
+     - 0; -5.3 ps (-145.4 ps); -8.3 ps
+   * - Spot's tracks used (M2, M3, M4, M5, M6, M7); horizontal
+     - 61, 44, 71, 21, 31, 1%; 57%
+     - 62, 46, 77, 17, 72, 1%; 69%
+   * - Global-route bins over 90% of capacity
+     - 68
+     - 73
+   * - Stage times (s): synthesis, floorplan, power grid, global placement, scan, detailed placement, tree, global route
+     - not comparable (3 threads)
+     - 103, 16, 127, 1,285, 31, 156, 364, 1,043
+
+The engine reset no longer appears among the worst paths. The worst setup path at the global route runs from the
+always-on reset synchronizer through a clamp enable (an AO21x2 of 180 ps) to the ``dma_data[5]`` output. The spot
+takes more of M6 than in r19, since the new netlist's file routes more of its through-nets there, but the spot stays
+under three quarters of its horizontal tracks.
+
 Global placement time
 ---------------------
 

@@ -298,3 +298,13 @@ with run r14's setup misses as the reason; no run in this table has used them ye
      - DROUTE_PLACEHOLDER
      - utilization 52.56% after the tree; spot's horizontal tracks 57% used
      - Runs r17 to r19: the east spot is the sideband register file
+   * - r20
+     - ``cb6a142``, ``make route-global THREADS=6`` from an empty build (engine reset copies, sorted synthesis)
+     - global route
+     - +4.6 after placement, -18.8 after the tree, -5.3 at global route
+     - -0.145 at global route
+     - +4.2 after the tree, -8.3 at global route
+     - 0
+     - not run
+     - utilization 49.08% placed, 52.54% at global route; 97,627 synthesized cells
+     - Runs r17 to r19: the east spot is the sideband register file
