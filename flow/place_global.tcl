@@ -202,26 +202,10 @@ lappend crowded [odb::dbBlockage_create $block $bank0_xh [expr {min($bank0_yl, $
 lappend crowded [odb::dbBlockage_create $block [expr {$bank1_xl - 10 * $dbu}] [expr {$bank1_yl - 50 * $dbu}] $bank1_xh $bank1_yl]
 foreach blockage $crowded {
   $blockage setMaxDensity $crowded_density
-}
-
-# SIDEBAND REGISTER FILE
-# Below that, the middle of the sideband register file (its flops, read multiplexers, select
-# and write-data trees and 128 entry clock trees) took 82 to 91% of the horizontal tracks at
-# the global route against 43 to 67% around it, at the same cell density (runs r16 and r17,
-# record "Runs r17 to r19"). The placer's congestion estimate sums both directions and does
-# not see it. A blockage at 45% there spreads the file over about 1.5 times the area: in run
-# r19 the spot's horizontal tracks fell to 57% used, the areas round it stayed at 47 to 63%,
-# and setup at the global route was -6.8 ps against r17's -19.8 ps.
-set sideband [odb::dbBlockage_create $block [expr {150 * $dbu}] [expr {55 * $dbu}] \
-  [expr {190 * $dbu}] [expr {110 * $dbu}]]
-$sideband setMaxDensity 45
-lappend crowded $sideband
-
-foreach blockage $crowded {
   set box [$blockage getBBox]
-  puts [format "place_global: partial blockage (%.1f %.1f) to (%.1f %.1f) um at %.0f%% of the sites" \
+  puts [format "place_global: partial blockage (%.1f %.1f) to (%.1f %.1f) um at %d%% of the sites" \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$blockage getMaxDensity]]
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] $crowded_density]
 }
 
 global_placement \
