@@ -740,6 +740,7 @@ def write_powerdown_include(design, path):
     lines.append("")
     lines.append("task engine_off;")
     lines.append("begin")
+    lines.append("  engine_restored = 1'b0;")
     for bit in engine_nets + [bit for bits in flop_nets.values() for bit in bits]:
         lines.append(f"  force dut.{reference(bit)} = 1'bx;")
     for macro in engine_macros:
@@ -760,7 +761,8 @@ def write_powerdown_include(design, path):
     lines.append("end")
     lines.append("endtask")
     lines.append("")
-    lines.append("// A flop output stays unknown until the first edge of its clock after the rail is back.")
+    lines.append("// A flop output stays unknown until the first edge of its clock after the rail is back, in every rail")
+    lines.append("// cycle.")
     for (edge, clock), bits in sorted(flop_nets.items(), key=lambda item: str(item[0])):
         lines.append("initial forever begin")
         lines.append("  wait (engine_restored);")
