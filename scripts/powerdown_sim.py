@@ -10,6 +10,9 @@ import sys
 import time
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(REPO, "model"))
+
+import a2a_ref  # noqa: E402
 MACRO_MODELS = sorted(glob.glob(os.path.join(REPO, "sim", "macros", "*.v")))
 ENGINE_SUPPLY = "VDD_ENG"
 ENGINE_PREFIX = "u_engine."
@@ -833,18 +836,130 @@ def summarize(items, limit=6):
     return text + (f" and {len(items) - limit} more" if len(items) > limit else "")
 
 
+# PORT TRANSCRIPT
+# Kinds of transcript line and the number of fields after the time
+TRANSCRIPT = {"REG": 5, "DESC": 1, "WAIT": 1, "BEAT": 2, "DMA": 3, "CPL": 1, "CREDIT": 1, "REGRESET": 0}
+
+
+def transcript_value(text):
+    try:
+        return int(text, 16)
+    except ValueError:
+        raise a2a_ref.RefError(f"unknown value {text[:16]} in the transcript") from None
+
+
+def replay(transcript):
+    """Feeds the port transcript of the bench to the reference model. The model takes its power state from the
+    STATUS reads, and the bench reads CREDITS only with no credit moving. Returns figures and failures."""
+    figures = {"descriptors": 0, "beats": 0, "host_writes": 0, "completions": 0, "accesses": 0, "credit_reads": 0,
+               "refunds": 0, "refunds_checked": 0, "tags": None}
+    identity = [fields for kind, at, fields in transcript
+                if kind == "REG" and fields[0] == "0" and int(fields[1], 16) == a2a_ref.ID]
+    if not identity:
+        return figures, ["model: the bench did not read ID"]
+    figures["tags"] = int(identity[0][3], 16) & 0xFFFF
+    try:
+        model = a2a_ref.A2aRef(figures["tags"])
+    except ValueError as error:
+        return figures, [f"model: ID gives {figures['tags']} tags: {error}"]
+    running = (a2a_ref.ON, a2a_ref.DRAIN)
+    transcript = sorted(transcript, key=lambda item: item[1])
+    waiting = 0
+    refund_open = False
+    at = 0.0
+    try:
+        for kind, at, fields in transcript:
+            if kind == "REGRESET":
+                if waiting and model.pstate in running:
+                    figures["refunds"] += 1
+                    refund_open = True
+                waiting = 0
+                model.reg_rst_n()
+            elif kind == "CREDIT":
+                model.credit(int(fields[0]))
+            elif kind == "WAIT":
+                waiting = a2a_ref.decode_descriptor(transcript_value(fields[0]))["length"]
+                waiting = (waiting + a2a_ref.BEAT - 1) // a2a_ref.BEAT
+            elif kind == "DESC":
+                model.descriptor(transcript_value(fields[0]))
+                waiting = 0
+                figures["descriptors"] += 1
+            elif kind == "BEAT":
+                model.beat(transcript_value(fields[0]), transcript_value(fields[1]))
+                figures["beats"] += 1
+            elif kind == "DMA":
+                model.dma_accept(*(transcript_value(field) for field in fields))
+                figures["host_writes"] += 1
+            elif kind == "CPL":
+                model.completion(transcript_value(fields[0]))
+                figures["completions"] += 1
+            else:
+                write = fields[0] == "1"
+                address, wdata, rdata, error = (transcript_value(field) for field in fields[1:])
+                mask = 0xFFFFFFFF
+
+                # Power state as read, with the credits of a waiting descriptor given back when it leaves ON
+                if address == a2a_ref.STATUS and not write:
+                    state = (rdata >> 8) & 7
+                    if waiting and model.pstate in running and state not in running:
+                        figures["refunds"] += 1
+                        refund_open = True
+                        waiting = 0
+                    model.set_pstate(state)
+                    mask = ~0x1000
+                result = model.access(address, write, wdata)
+                figures["accesses"] += 1
+                mask &= result.mask
+                if bool(error) != result.error or (rdata & mask) != (result.rdata & mask):
+                    raise a2a_ref.RefError(
+                        f"{'write' if write else 'read'} of {address:#06x} gives {rdata:#010x} with error {error}, "
+                        f"expected {result.rdata & mask:#010x} under mask {mask & 0xFFFFFFFF:#010x} with error "
+                        f"{int(result.error)}")
+
+                # The counter less the beats of a descriptor still waiting
+                if address == a2a_ref.CREDITS and not write and not result.error:
+                    expected = model.credits - waiting
+                    figures["credit_reads"] += 1
+                    if rdata & 0xFFFF != expected:
+                        raise a2a_ref.RefError(f"CREDITS reads {rdata & 0xFFFF}, expected {expected}"
+                                               + (" after a descriptor was dropped" if refund_open else ""))
+                    if refund_open:
+                        figures["refunds_checked"] += 1
+                        refund_open = False
+    except a2a_ref.RefError as error:
+        return figures, [f"model: {error} at {at:.1f} ns"]
+
+    failures = []
+    if model.pending_writes:
+        failures.append(f"model: {len(model.pending_writes)} host writes expected and not seen")
+    if model.completions:
+        failures.append(f"model: {len(model.completions)} completions expected and not seen")
+    pending = sorted(number for number, peer in model.peers.items() if peer.active)
+    if pending:
+        failures.append(f"model: peers {pending} posted and not completed")
+    if figures["refunds"] == 0:
+        failures.append("no descriptor was waiting at req when the clamps closed")
+    elif figures["refunds_checked"] != figures["refunds"]:
+        failures.append(f"CREDITS read after {figures['refunds_checked']} of {figures['refunds']} dropped descriptors")
+    return figures, failures
+
+
 def judge_powerdown(lines, watched):
     """Reads the bench output. Returns the summary figures and the list of failures."""
-    figures = {"x_outputs": [], "x_aon": [], "bases": 0, "steps": [], "samples": None}
+    figures = {"x_outputs": [], "x_aon": [], "bases": 0, "steps": [], "samples": None, "openings": None}
     failures = []
+    bench_failures = []
     masks = []
+    transcript = []
     done = False
     for line in lines:
         fields = line.split()
         if not fields or TOOL_LINE.match(line):
             continue
         kind = fields[0]
-        if kind == "STEP" and len(fields) == 3:
+        if kind in TRANSCRIPT and len(fields) == TRANSCRIPT[kind] + 2:
+            transcript.append((kind, float(fields[1]), fields[2:]))
+        elif kind == "STEP" and len(fields) == 3:
             figures["steps"].append((fields[1], float(fields[2])))
         elif kind == "XOUT" and len(fields) == 3:
             masks.append((float(fields[1]), fields[2]))
@@ -855,18 +970,25 @@ def judge_powerdown(lines, watched):
             figures["bases"] += 1
         elif kind == "SAMPLES" and len(fields) == 3:
             figures["samples"] = (int(fields[1]), int(fields[2]))
+        elif kind == "OPENINGS" and len(fields) == 3:
+            figures["openings"] = (int(fields[1]), int(fields[2]))
         elif kind == "FAIL":
-            failures.append(" ".join(fields[1:]))
+            bench_failures.append(" ".join(fields[1:]))
         elif kind == "DONE" and len(fields) == 2:
             done = True
         else:
-            failures.append(f"unparsed line: {line.strip()}")
+            bench_failures.append(f"unparsed line: {line.strip()[:80]}")
+
+    # Unknown values first, since a bench failure often follows from them
     figures["x_outputs"] = first_unknown_outputs(masks)
     if figures["x_outputs"]:
         failures.append("unknown output " + summarize(figures["x_outputs"]))
     if figures["x_aon"]:
         failures.append("unknown always-on input " + summarize(figures["x_aon"]))
-    if not done or figures["samples"] is None:
+    failures.extend(bench_failures)
+    figures["model"], model_failures = replay(transcript)
+    failures.extend(model_failures)
+    if not done or figures["samples"] is None or figures["openings"] is None:
         failures.append("the bench did not reach its end")
     return figures, failures
 
@@ -903,6 +1025,12 @@ def powerdown(arguments):
     print(f"powerdown: {len(figures['x_outputs'])} output bits unknown in {output_samples} samples, "
           f"{len(figures['x_aon'])} always-on inputs unknown while isolated in {aon_samples} samples, "
           f"{figures['bases']} bases read back, build {build_seconds:.0f} s, run {run_seconds:.0f} s")
+    model = figures["model"]
+    openings, rail_cycles = figures["openings"] or (0, 0)
+    print(f"powerdown: model ({model['tags']} tags): {model['descriptors']} descriptors, {model['beats']} beats, "
+          f"{model['host_writes']} host writes, {model['completions']} completions, {model['accesses']} register "
+          f"accesses, {model['credit_reads']} CREDITS reads, credits of {model['refunds']} waiting descriptors "
+          f"given back and read ({model['refunds_checked']}), {openings} clamp openings, {rail_cycles} rail cycles")
     if failures:
         print("POWERDOWN FAIL " + "; ".join(failures[:6]))
         return 1

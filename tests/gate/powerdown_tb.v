@@ -3,8 +3,9 @@ module powerdown_tb;
 
   localparam real REGULATOR_RISE_NS = 1500.0;
   localparam real REGULATOR_FALL_NS = 1200.0;
-  localparam real LIMIT_NS = 40000.0;
+  localparam real LIMIT_NS = 100000.0;
 
+  localparam [13:0] ID = 14'h0000;
   localparam [13:0] STATUS = 14'h0004;
   localparam [13:0] PWR_CTRL = 14'h0008;
   localparam [13:0] PWR_SETTLE = 14'h000C;
@@ -21,6 +22,7 @@ module powerdown_tb;
   localparam [13:0] BASE = 14'h2000;
 
   localparam PEERS = 6;
+  localparam FORCED_EVENTS = 3;
 
   // CLOCKS
   reg clk = 1'b0;
@@ -180,7 +182,8 @@ module powerdown_tb;
   end
 
   // REGULATOR
-  // pwr_ok follows pwr_req after the rise or fall time, checked every 10 ns.
+  // pwr_ok follows pwr_req after the rise or fall time, checked every 10 ns. A pwr_req that rises again before
+  // pwr_ok has fallen leaves pwr_ok high, as from a rail that never went down.
   realtime pwr_req_changed = 0.0;
 
   always @(pwr_req) pwr_req_changed = $realtime;
@@ -192,9 +195,10 @@ module powerdown_tb;
   end
 
   // RAIL
-  // The engine nets go unknown once pwr_req has fallen after a power-down, and come back with pwr_ok.
+  // Once armed, the engine nets go unknown whenever pwr_req falls, and come back with pwr_ok.
   reg rail_armed = 1'b0;
   reg rail_off = 1'b0;
+  integer rail_cycles = 0;
 
   always @(negedge pwr_req) begin
     if (rail_armed && !rail_off) begin
@@ -207,15 +211,66 @@ module powerdown_tb;
   always @(posedge pwr_ok) begin
     if (rail_off) begin
       rail_off = 1'b0;
-      rail_armed = 1'b0;
+      rail_cycles = rail_cycles + 1;
       engine_on;
       step("rail_on");
     end
   end
 
+  // REGULATOR HANDSHAKE CHECKS
+  // The clamps may open only once pwr_ok has been 0 and then 1 since they last closed, and a power-up request
+  // must wait for pwr_ok low. pwr_ok is 0 from the start, which counts for the first power-up.
+  reg     clamps_were_open = 1'b0;
+  reg     ok_was_low = 1'b1;
+  reg     ok_came_back = 1'b0;
+  integer clamp_openings = 0;
+
+  always @(pwr_ok) begin
+    if (pwr_ok === 1'b0) ok_was_low = 1'b1;
+    if (pwr_ok === 1'b1 && ok_was_low) ok_came_back = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checking) begin
+      if (clamps_open !== 1'b0 && !clamps_were_open) begin
+        clamp_openings = clamp_openings + 1;
+        if (!ok_came_back) fail("clamps opened before pwr_ok had been 0 and then 1");
+      end
+      if (clamps_open === 1'b0 && clamps_were_open) begin
+        ok_was_low = !pwr_ok;
+        ok_came_back = 1'b0;
+      end
+      clamps_were_open = clamps_open !== 1'b0;
+    end
+  end
+
+  always @(posedge pwr_req) begin
+    if (checking && pwr_ok !== 1'b0) fail("pwr_req rose with pwr_ok still high");
+  end
+
+  // END OF RUN
+  task finish;
+    begin
+      $display("SAMPLES %0d %0d", output_samples, aon_samples);
+      $display("OPENINGS %0d %0d", clamp_openings, rail_cycles);
+      $display("DONE %0d", failures);
+      $finish;
+    end
+  endtask
+
+  // A failing run ends 2 us after its first failure, so that a fault case need not run on to the watchdog.
+  initial begin
+    wait (failures != 0);
+    #2000.0;
+    finish;
+  end
+
   // REGISTER MASTER
+  // Every access is printed for the reference model, a write with the time of its request, since it can take
+  // effect before its acknowledge, and a read with the time of its acknowledge.
   reg [31:0] read_data;
   reg        read_error;
+  realtime   access_start;
 
   task register_access;
     input        write;
@@ -228,6 +283,7 @@ module powerdown_tb;
       reg_wr = write;
       reg_addr = address;
       reg_wdata = data;
+      access_start = $realtime;
       cycles = 0;
       @(posedge reg_clk);
       while (reg_ack !== 1'b1 && cycles < 100) begin
@@ -237,6 +293,8 @@ module powerdown_tb;
       if (reg_ack !== 1'b1) fail("register access not acknowledged");
       read_data = reg_rdata;
       read_error = reg_err;
+      $display("REG %0.3f %0d %h %h %h %b", write ? access_start : $realtime, write, address, data, read_data,
+               read_error);
       @(negedge reg_clk);
       reg_req = 1'b0;
       reg_wr = 1'b0;
@@ -276,6 +334,25 @@ module powerdown_tb;
     end
   endtask
 
+  task power_up;
+    begin
+      register_write(PWR_CTRL, 32'd1);
+      wait_power_state(3'd4, 200);
+      step("engine_on");
+      register_write(QUIET_TIME, 32'd64);
+    end
+  endtask
+
+  task power_down;
+    input [31:0] control;
+    begin
+      register_write(PWR_CTRL, control);
+      wait_power_state(3'd0, 200);
+      if (!rail_off) fail("rail not off after power-down");
+      step("engine_off");
+    end
+  endtask
+
   // BASES
   reg [7:0]  peer_number [0:PEERS-1];
   reg [63:0] peer_base [0:PEERS-1];
@@ -304,50 +381,89 @@ module powerdown_tb;
     end
   endtask
 
-  // CREDITS
-  task grant_credits;
-    input [7:0] count;
-    begin
-      @(negedge clk);
-      crd_count = count;
-      @(negedge clk);
-      crd_count = 8'd0;
-    end
-  endtask
+  // CREDIT SOURCE
+  // Grants and returns queue up and leave at most 255 a cycle. One credit comes back for every beat accepted at
+  // rsp, so the pool stays whole while nothing is lost. Each count the block samples is printed.
+  integer credit_pending = 0;
 
-  // RESPONDER
-  // One read at a time: its beats follow the accepted descriptor after 20 cycles, one per cycle while rsp_ready.
-  reg [8:0]  read_tag;
-  reg [12:0] read_length;
-  reg        read_pending = 1'b0;
-  integer    reads_seen = 0;
-
-  always @(posedge clk) begin
-    if (checking && req_valid === 1'b1 && req_ready === 1'b1) begin
-      read_tag = req_desc[127:119];
-      read_length = req_desc[118:106];
-      read_pending = 1'b1;
-      reads_seen = reads_seen + 1;
+  always @(negedge clk) begin
+    if (credit_pending > 255) begin
+      crd_count = 8'd255;
+      credit_pending = credit_pending - 255;
+    end else begin
+      crd_count = credit_pending;
+      credit_pending = 0;
     end
   end
 
-  integer beat;
-  integer beats_sent = 0;
+  always @(posedge clk) begin
+    if (checking && crd_count != 8'd0) $display("CREDIT %0.3f %0d", $realtime, crd_count);
+  end
+
+  task grant_credits;
+    input integer count;
+    begin
+      @(negedge clk);
+      credit_pending = credit_pending + count;
+    end
+  endtask
+
+  task wait_credits_settled;
+    begin
+      wait (credit_pending == 0);
+      repeat (6) @(posedge clk);
+    end
+  endtask
+
+  // DESCRIPTORS
+  // A descriptor offered while req_ready is low is printed once, when it is first seen waiting.
+  reg [8:0]  fifo_tag [0:63];
+  reg [12:0] fifo_length [0:63];
+  integer    fifo_in = 0;
+  integer    fifo_out = 0;
+  reg        wait_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (checking && req_valid === 1'b1 && req_ready === 1'b1) begin
+      $display("DESC %0.3f %h", $realtime, req_desc);
+      fifo_tag[fifo_in % 64] = req_desc[127:119];
+      fifo_length[fifo_in % 64] = req_desc[118:106];
+      fifo_in = fifo_in + 1;
+      wait_seen = 1'b0;
+    end else if (checking && req_valid === 1'b1 && !wait_seen) begin
+      $display("WAIT %0.3f %h", $realtime, req_desc);
+      wait_seen = 1'b1;
+    end else if (req_valid !== 1'b1) begin
+      wait_seen = 1'b0;
+    end
+  end
+
+  // RESPONDER
+  // Reads are served in the order accepted, each starting 20 cycles after the one before has ended, with one beat
+  // per cycle while rsp_ready.
+  reg [8:0]  read_tag;
+  reg [12:0] read_length;
+  integer    read_serial = 0;
+  integer    beat;
 
   always begin
-    wait (read_pending);
-    read_pending = 1'b0;
+    wait (fifo_out != fifo_in);
+    read_tag = fifo_tag[fifo_out % 64];
+    read_length = fifo_length[fifo_out % 64];
+    fifo_out = fifo_out + 1;
+    read_serial = read_serial + 1;
     repeat (20) @(negedge clk);
     beat = 0;
     while (beat < (read_length + 63) / 64) begin
       @(negedge clk);
       rsp_valid = 1'b1;
       rsp_hdr = {23'd0, read_tag};
-      rsp_data = {16{beat[7:0], read_tag[7:0], 16'hD47A}};
+      rsp_data = {16{read_serial[7:0], beat[7:0], read_tag[7:0], 8'hA7}};
       @(posedge clk);
       if (rsp_ready === 1'b1) begin
+        $display("BEAT %0.3f %h %h", $realtime, rsp_hdr, rsp_data);
         beat = beat + 1;
-        beats_sent = beats_sent + 1;
+        credit_pending = credit_pending + 1;
       end
     end
     @(negedge clk);
@@ -355,33 +471,23 @@ module powerdown_tb;
   end
 
   // HOST WRITES AND COMPLETIONS
-  reg [63:0] expected_base;
-  reg [7:0]  expected_peer;
-  integer    host_writes = 0;
-  integer    completions = 0;
+  integer completions = 0;
 
   always @(posedge clk) begin
-    if (checking && dma_valid === 1'b1 && dma_ready === 1'b1) begin
-      if (dma_addr !== expected_base + 64 * host_writes) fail("host write address differs");
-      if (dma_data !== {16{host_writes[7:0], read_tag[7:0], 16'hD47A}}) fail("host write data differs");
-      host_writes = host_writes + 1;
-    end
+    if (checking && dma_valid === 1'b1 && dma_ready === 1'b1)
+      $display("DMA %0.3f %h %h %h", $realtime, dma_addr, dma_be, dma_data);
     if (checking && cpl_valid === 1'b1 && cpl_ready === 1'b1) begin
-      if (cpl_data !== {expected_peer, 11'd0, read_length}) fail("completion differs");
+      $display("CPL %0.3f %h", $realtime, cpl_data);
       completions = completions + 1;
     end
   end
 
-  task pull;
+  // POSTS
+  task post;
     input integer index;
-    input [12:0]  length;
-    integer       cycles;
+    input [23:0]  length;
     begin
-      host_writes = 0;
-      completions = 0;
-      expected_peer = peer_number[index];
-      expected_base = {peer_base[index][63:6], 6'd0};
-      register_write(POST_ADDR_LO, 32'h0004_1000);
+      register_write(POST_ADDR_LO, 32'h0004_1000 + 32'h0010_0000 * index);
       register_write(POST_ADDR_HI, 32'h0000_7A2A);
       register_write(POST_KEY, 32'h5EED_0000 | index);
       register_write(POST_LENGTH, length);
@@ -389,19 +495,55 @@ module powerdown_tb;
       register_write(POST, peer_number[index]);
       register_read(POST);
       if (read_data[8] !== 1'b0) fail("post rejected");
+    end
+  endtask
+
+  task pull;
+    input integer index;
+    input [23:0]  length;
+    integer       cycles;
+    begin
+      completions = 0;
+      post(index, length);
       cycles = 0;
-      while (completions == 0 && cycles < 4000) begin
+      while (completions == 0 && cycles < 2000 + 4 * length / 64) begin
         @(posedge clk);
         cycles = cycles + 1;
       end
       if (completions != 1) fail("no completion");
-      if (host_writes != (length + 63) / 64) fail("host write count differs");
       register_read(BYTES + {peer_number[index], 2'd0});
-      if (read_data !== length) fail("BYTES differs");
+      step("pull_done");
+    end
+  endtask
+
+  // FORCED POWER-DOWN WITH A DESCRIPTOR WAITING
+  // req_ready is held low, so the claimed descriptor waits with its credits taken until the clamps close.
+  task forced_power_down;
+    input integer index;
+    integer       cycles;
+    begin
+      req_ready = 1'b0;
+      post(index, 24'd4096);
+      cycles = 0;
+      while (req_valid !== 1'b1 && cycles < 2000) begin
+        @(posedge clk);
+        cycles = cycles + 1;
+      end
+      if (req_valid !== 1'b1) fail("no descriptor waiting at req");
+      wait_credits_settled;
+      register_read(CREDITS);
+      power_down(32'd2);
+      @(negedge clk);
+      req_ready = 1'b1;
+      power_up;
+      wait_credits_settled;
+      register_read(CREDITS);
     end
   endtask
 
   // SEQUENCE
+  integer event_index;
+
   initial begin
     peer_number[0] = 8'd0;
     peer_number[1] = 8'd1;
@@ -424,51 +566,73 @@ module powerdown_tb;
     checking = 1'b1;
     step("reset_end");
     repeat (20) @(posedge clk);
-    grant_credits(8'd64);
+    register_read(ID);
+    grant_credits(64);
 
     // FIRST POWER-UP
     register_write(PWR_SETTLE, 32'd16);
-    register_write(PWR_CTRL, 32'd1);
-    wait_power_state(3'd4, 200);
-    step("engine_on");
-    register_write(QUIET_TIME, 32'd64);
+    power_up;
 
     // BASES AND A SHORT PULL
     for (peer_index = 0; peer_index < PEERS; peer_index = peer_index + 1) write_base(peer_index);
     check_bases;
-    pull(2, 13'd320);
-    step("pull_done");
+    pull(2, 24'd320);
 
     // POWER-DOWN
     rail_armed = 1'b1;
-    register_write(PWR_CTRL, 32'd0);
-    wait_power_state(3'd0, 200);
-    if (!rail_off) fail("rail not off after power-down");
-    step("engine_off");
+    power_down(32'd0);
 
     // WHILE OFF
     check_bases;
     peer_base[4] = 64'h1357_9BDF_0246_8AC0;
     write_base(4);
-    grant_credits(8'd8);
+    grant_credits(8);
 
     // SECOND POWER-UP
-    register_write(PWR_CTRL, 32'd1);
-    wait_power_state(3'd4, 200);
-    step("engine_on");
+    power_up;
     register_read(ENG_STATUS);
     if (read_data[24:16] !== 9'd0) fail("peers active after power-up");
+    wait_credits_settled;
     register_read(CREDITS);
-    if (read_data[15:0] !== 16'd67) fail("credit counter differs after power-up");
     check_bases;
+    pull(3, 24'd192);
+
+    // QUICK POWER-UP AFTER A POWER-DOWN
+    // ON is written again at once, while pwr_ok is still high from before.
+    register_write(PWR_CTRL, 32'd0);
+    register_write(PWR_CTRL, 32'd1);
+    if (pwr_ok !== 1'b1) fail("bench: pwr_ok already low at the quick power-up");
+    step("quick_up");
+    wait_power_state(3'd4, 200);
+    step("engine_on");
     register_write(QUIET_TIME, 32'd64);
-    pull(3, 13'd192);
-    step("pull_done");
+    pull(4, 24'd4226);
+
+    // QUICK POWER-UP AFTER REG_RST_N
+    @(negedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b0;
+    $display("REGRESET %0.3f", $realtime);
+    #40.0;
+    reg_rst_n = 1'b1;
+    register_write(PWR_CTRL, 32'd1);
+    if (pwr_ok !== 1'b1) fail("bench: pwr_ok already low at the quick power-up");
+    step("quick_up");
+    wait_power_state(3'd4, 200);
+    step("engine_on");
+    register_write(QUIET_TIME, 32'd64);
+    check_bases;
+    pull(5, 24'd300);
+
+    // FORCED POWER-DOWNS
+    for (event_index = 0; event_index < FORCED_EVENTS; event_index = event_index + 1) forced_power_down(event_index);
+
+    // ISSUE AFTER THEM
+    // Three reads of 64 beats against a pool of 72 credits, so each waits for the returns of the one before.
+    pull(0, 24'd12288);
 
     repeat (50) @(posedge clk);
-    $display("SAMPLES %0d %0d", output_samples, aon_samples);
-    $display("DONE %0d", failures);
-    $finish;
+    finish;
   end
 
 endmodule
