@@ -12,12 +12,14 @@ OWN_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 
 OWN_ARGUMENTS = --limit $(OWN_LIMIT)
 
-.PHONY: own-checks own-faults check-powerdown check-powerdown-fault check-reset-x check-reset-x-fault \
+.PHONY: own-checks own-faults check-powerdown check-powerdown-fault check-powerdown-model-fault \
+  check-powerdown-regulator-fault check-powerdown-credit-fault check-reset-x check-reset-x-fault \
   check-scan-shift check-scan-shift-fault check-idle-power check-idle-power-fault
 
 own-checks: check-powerdown check-reset-x check-scan-shift check-idle-power
 
-own-faults: check-powerdown-fault check-reset-x-fault check-scan-shift-fault check-idle-power-fault
+own-faults: check-powerdown-fault check-powerdown-model-fault check-powerdown-regulator-fault \
+  check-powerdown-credit-fault check-reset-x-fault check-scan-shift-fault check-idle-power-fault
 
 # A fault target runs a check on a bad input and passes only when that check fails for the expected reason.
 # $(1) target, $(2) log, $(3) pattern the failure must match, $(4) command
@@ -41,6 +43,25 @@ check-powerdown-fault:
 	$(call own_fault,$@,$(OWN_BUILD)/powerdown_fault/check.log,^POWERDOWN FAIL .*unknown output [^;]*req_valid at,\
 	  $(OWN_PYTHON) scripts/powerdown_sim.py --db $(OWN_NETLIST_DB) --build $(OWN_BUILD)/powerdown_fault \
 	  --fault tests/cases/clamp_removed.json $(OWN_ARGUMENTS))
+
+# dma_addr bit 6 held at 0 ahead of its clamp, so every odd beat of a read is written over the beat before it.
+check-powerdown-model-fault:
+	$(call own_fault,$@,$(OWN_BUILD)/powerdown_model_fault/check.log,^POWERDOWN FAIL .*model: host write address,\
+	  $(OWN_PYTHON) scripts/powerdown_sim.py --db $(OWN_NETLIST_DB) --build $(OWN_BUILD)/powerdown_model_fault \
+	  --fault tests/cases/host_address_stuck.json $(OWN_ARGUMENTS))
+
+# The inverted pwr_ok after its synchronizer tied to 1, so WAIT_LOW ends without pwr_ok low, and a quick power-up
+# takes the old pwr_ok and opens the clamps on a collapsing rail.
+check-powerdown-regulator-fault:
+	$(call own_fault,$@,$(OWN_BUILD)/powerdown_regulator_fault/check.log,^POWERDOWN FAIL .*clamps opened before pwr_ok had been 0 and then 1,\
+	  $(OWN_PYTHON) scripts/powerdown_sim.py --db $(OWN_NETLIST_DB) --build $(OWN_BUILD)/powerdown_regulator_fault \
+	  --fault tests/cases/pwr_ok_low_ignored.json $(OWN_ARGUMENTS))
+
+# The held credits of a waiting descriptor tied to 0, so its credits are lost when the clamps close.
+check-powerdown-credit-fault:
+	$(call own_fault,$@,$(OWN_BUILD)/powerdown_credit_fault/check.log,^POWERDOWN FAIL .*model: CREDITS reads [0-9]+. expected [0-9]+ after a descriptor was dropped,\
+	  $(OWN_PYTHON) scripts/powerdown_sim.py --db $(OWN_NETLIST_DB) --build $(OWN_BUILD)/powerdown_credit_fault \
+	  --fault tests/cases/credit_hold_removed.json $(OWN_ARGUMENTS))
 
 # RESET X
 check-reset-x:

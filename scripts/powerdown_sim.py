@@ -637,13 +637,26 @@ def prepare(arguments, folder, resolve=None):
 
 
 def resolve_fault(design, fault):
-    """Reconnections as given, or the clamp of an output held open."""
+    """Reconnections as given, the clamp of an output held open, or the loads of a net's inverters tied."""
     if fault.get("reconnect"):
         return fault
     if "open_clamp" in fault:
         clamp = port_clamp(design, fault["open_clamp"])
         return {"reconnect": [{"instance": clamp.name, "pin": "B", "net": "1'b1"}]}
-    raise CheckError("the fault file names no reconnection and no clamp")
+    if "tie_inverted" in fault:
+        net = fault["tie_inverted"]
+        inverters = [load for load, _, _ in design.loads.get((net, None), [])
+                     if load is not None and INVERTER.match(load.master)]
+        if not inverters:
+            raise CheckError(f"no inverter on {net}")
+        changes = []
+        for inverter in inverters:
+            for load, pin, _ in design.loads.get(inverter.pins["Y"][0], []):
+                if load is None:
+                    raise CheckError(f"the inverter {inverter.name} of {net} drives an assignment")
+                changes.append({"instance": load.name, "pin": pin, "net": fault.get("value", "1'b1")})
+        return {"reconnect": changes}
+    raise CheckError("the fault file names no reconnection, no clamp and no inverted net")
 
 
 def port_clamp(design, port):
