@@ -52,14 +52,18 @@ check-powerdown-model-fault:
 
 # The inverted pwr_ok after its synchronizer tied to 1, so WAIT_LOW ends without pwr_ok low, and a quick power-up
 # takes the old pwr_ok and opens the clamps on a collapsing rail.
+OWN_REGULATOR_FAILURE = ^POWERDOWN FAIL .*clamps opened before pwr_ok had been 0 and then 1
+
 check-powerdown-regulator-fault:
-	$(call own_fault,$@,$(OWN_BUILD)/powerdown_regulator_fault/check.log,^POWERDOWN FAIL .*clamps opened before pwr_ok had been 0 and then 1,\
+	$(call own_fault,$@,$(OWN_BUILD)/powerdown_regulator_fault/check.log,$(OWN_REGULATOR_FAILURE),\
 	  $(OWN_PYTHON) scripts/powerdown_sim.py --db $(OWN_NETLIST_DB) --build $(OWN_BUILD)/powerdown_regulator_fault \
 	  --fault tests/cases/pwr_ok_low_ignored.json $(OWN_ARGUMENTS))
 
 # The held credits of a waiting descriptor tied to 0, so its credits are lost when the clamps close.
+OWN_CREDIT_FAILURE = ^POWERDOWN FAIL .*model: CREDITS reads [0-9]+. expected [0-9]+ after a descriptor was dropped
+
 check-powerdown-credit-fault:
-	$(call own_fault,$@,$(OWN_BUILD)/powerdown_credit_fault/check.log,^POWERDOWN FAIL .*model: CREDITS reads [0-9]+. expected [0-9]+ after a descriptor was dropped,\
+	$(call own_fault,$@,$(OWN_BUILD)/powerdown_credit_fault/check.log,$(OWN_CREDIT_FAILURE),\
 	  $(OWN_PYTHON) scripts/powerdown_sim.py --db $(OWN_NETLIST_DB) --build $(OWN_BUILD)/powerdown_credit_fault \
 	  --fault tests/cases/credit_hold_removed.json $(OWN_ARGUMENTS))
 

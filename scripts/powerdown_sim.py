@@ -777,8 +777,7 @@ def write_powerdown_include(design, path):
     lines.append("end")
     lines.append("endtask")
     lines.append("")
-    lines.append("// A flop output stays unknown until the first edge of its clock after the rail is back, in every rail")
-    lines.append("// cycle.")
+    lines.append("// A flop output stays unknown until the first edge of its clock after each return of the rail.")
     for (edge, clock), bits in sorted(flop_nets.items(), key=lambda item: str(item[0])):
         lines.append("initial forever begin")
         lines.append("  wait (engine_restored);")
