@@ -627,7 +627,7 @@ module powerdown_tb;
     // FORCED POWER-DOWNS
     for (event_index = 0; event_index < FORCED_EVENTS; event_index = event_index + 1) forced_power_down(event_index);
 
-    // ISSUE AFTER THEM
+    // PULL AFTER THEM
     // Three reads of 64 beats against a pool of 72 credits, so each waits for the returns of the one before.
     pull(0, 24'd12288);
 
