@@ -494,6 +494,139 @@ synthesized netlist, the power-down check takes each cell's domain from its name
 names lack the ``u_engine`` prefix as always-on, and it reports 224 of their inputs as unknown, on ``aadbc5f``'s
 netlist as on ``13599bc``'s.
 
+Power-down simulation of the netlist
+------------------------------------
+
+``make check-powerdown`` simulates the final netlist in four states with Icarus. The netlist is written from the
+final database without taps, fill and decaps, and each cell takes its domain from the supply that the database
+connects. From the first power-down on, every fall of ``pwr_req`` turns the rail off: every engine net is forced
+unknown and the engine macros are cleared. The nets are released when ``pwr_ok`` rises again, the engine flops
+at the first edge of their clock. The regulator model raises ``pwr_ok`` 1.5 us after ``pwr_req`` rises and drops it
+1.2 us after ``pwr_req`` falls, so a ``pwr_req`` that rises again before that leaves ``pwr_ok`` high. The credit
+source grants a pool of 72 credits and returns one credit for every beat accepted at ``rsp``.
+
+The bench runs these steps in one simulation:
+
+- both resets, an ``ID`` read, a power-up, six bases, and a pull of 320 bytes;
+- a power-down with a drain, the bases read while the engine is off, one base written again, and a power-up with a
+  pull of 192 bytes;
+- a quick power-up after a power-down, with ``ON`` written 0 and at once 1 again while ``pwr_ok`` is still high, and
+  a pull of 4,226 bytes (two reads, the last of two bytes);
+- a quick power-up after ``reg_rst_n``, with ``ON`` written 1 right after a 40 ns reset, the bases read back, and a
+  pull of 300 bytes;
+- three forced power-downs, each with a 4 KiB descriptor claimed and held at ``req`` by ``req_ready`` low, each
+  followed by a power-up;
+- a pull of 12,288 bytes, three reads of 64 beats against the pool of 72, so that each read can leave only with the
+  credits returned by the read before it.
+
+Each pull must end with one completion. The checks below run on the whole simulation, and the rows marked S3 and S4
+are those rows of the Design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - Unknown outputs
+     - No output bit is unknown at any ``clk`` or ``reg_clk`` edge after the first reset.
+   * - Always-on inputs
+     - No input of an always-on cell is unknown at a ``clk`` edge while the clamps are closed, except the engine side
+       of a clamp, the chain end at each ``scan_out`` gate and the logic behind a macro read port.
+   * - Base table
+     - Every base reads back as written, while the engine is off and after each power-up.
+   * - Regulator (S3)
+     - The clamps open only once ``pwr_ok`` has been 0 and then 1 since they last closed, and ``pwr_req`` never rises
+       while ``pwr_ok`` is high.
+   * - Reference model
+     - Every register access, descriptor, beat, host write, completion and credit grant at the ports is replayed
+       into the reference model (``model/a2a_ref.py``), which is built for the ``TAGS`` that ``ID`` reads. It
+       judges every descriptor, host write, completion and register read, and every post must have completed at the
+       end. The model follows the power state that ``STATUS`` reads, and it places a register write at its request
+       and a read at its acknowledge.
+   * - Credits (S4)
+     - ``CREDITS`` is read with no credit moving, and must equal the model's count (grants and returns less the
+       beats of accepted descriptors), less the beats of a descriptor still waiting. Every descriptor dropped by the
+       clamps must be followed by such a read, and at least one must be dropped.
+
+The check fails on any of these, on a bench failure, and when the bench does not reach its end. A failing run ends
+2 us after its first failure.
+
+We ran the check of commit ``3ce71a1`` on run r14's final database (commit ``462bf3a``), read only, on one core. It
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r14, final database
+   * - Cells, of which on the engine supply
+     - 108,853, 105,687
+   * - Unknown output bits, unknown always-on inputs while isolated
+     - 0, 0
+   * - Bases read back
+     - 24 (six bases at four points)
+   * - Rail cycles, clamp openings
+     - 6, 7
+   * - Descriptors, beats, host writes, completions checked by the model
+     - 8, 272, 272, 5
+   * - Register accesses, of which ``CREDITS`` reads
+     - 500, 7
+   * - Descriptors dropped by the clamps and their credits read back
+     - 3, 3
+   * - Simulated time
+     - 26.0 us
+   * - Netlist export and parse, Icarus build, simulation
+     - 17 s, 121 s, 108 s
+   * - Wall time of ``make check-powerdown`` on one core
+     - 246 s
+
+Before the new steps, the check of commit ``cb6a142`` took 144 s on the same database, with a build of 90 s and
+7.3 us simulated in 36 s. The new steps add about 19 us of simulated time, mostly power-ups with an idle engine.
+
+Each part has a fault case that runs the same bench on a changed copy of the netlist. All four failed as expected on
+run r14's final database with commit ``0db5813``, and the regulator and credit cases again with ``3ce71a1``, which
+moved their patterns into variables. Each took 167 to 279 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Target
+     - Change to the netlist
+     - Failure
+   * - ``check-powerdown-fault``
+     - one clamp of ``req_valid`` held open
+     - unknown output ``req_valid`` at 20.6 ns, and the always-on inputs behind it
+   * - ``check-powerdown-model-fault``
+     - ``dma_addr`` bit 6 held at 0 ahead of its clamp
+     - model: host write address 0x4000010000, expected 0x4000010040 at 2885.8 ns (second beat of the first pull)
+   * - ``check-powerdown-regulator-fault``
+     - the inverted ``pwr_ok`` after its synchronizer tied to 1, so WAIT_LOW ends without ``pwr_ok`` low
+     - ``pwr_req`` rose with ``pwr_ok`` still high at 3537.8 ns, clamps opened before ``pwr_ok`` had been 0 and then
+       1 at 3665.7 ns, and unknown outputs from then on
+   * - ``check-powerdown-credit-fault``
+     - the held credits of a waiting descriptor tied to 0
+     - model: ``CREDITS`` reads 8, expected 72 after a descriptor was dropped at 18192.8 ns, then no descriptor
+       waiting at ``req`` at 20666.3 ns
+
+With the regulator fault the sequencer reaches OFF as soon as ``pwr_req`` falls, so the power-up after the first
+power-down, which follows the reads of the bases while the engine is off, already comes while ``pwr_ok`` is high.
+
+The extension first failed on the good netlist. After the second rail cycle every engine flop stayed unknown, and
+the clamps opened on unknown outputs. The forces of the bench were at fault: they released the engine flops only
+in the first rail cycle, which was the only one the earlier bench ran. They now release the flops in every rail
+cycle.
+
+The check does not cover these cases:
+
+- Reads in flight at a forced power-down. Each forced power-down here holds only the waiting descriptor, so the
+  beats that S2 is about are not sent.
+- A rail that collapses slowly. The rail model makes every engine net unknown at once, when ``pwr_req`` falls.
+- ``rst_n`` alone, scan mode, and ``reg_rst_n`` during a register access.
+- The S3 rule watches one clamp enable, the copy that drives the most clamps. The other copies equal it in the RTL,
+  and at gate level they are covered only through the unknown-output check.
+
 Limits
 ------
 
