@@ -157,7 +157,7 @@ on the pending list. Runs r15 and r16 stopped before sign-off. The last column g
      - After ``pwr_req`` falls, and after ``reg_rst_n``, a power-up waits until ``pwr_ok`` has been sampled 0.
      - bench run ``power_cycle`` with a slow regulator model; four-state power-down simulation of the final
        netlist (quick power-ups after a power-down and after ``reg_rst_n``)
-     - passes, run r14 (bench and gate-level simulation). The power-down simulation of ``3ce71a1`` passes on
+     - passes, run r14 (bench and gate-level simulation). The power-down simulation of ``327e6dc`` passes on
        r14's final database (Verification, section Power-down simulation of the netlist)
    * - S4
      - A forced power-down loses the credits of a claimed descriptor that ``req_ready`` has not yet taken, and issue
@@ -167,7 +167,7 @@ on the pending list. Runs r15 and r16 stopped before sign-off. The last column g
        before it is accepted.
      - bench run ``power_cycle`` (forced power-down with ``req_ready`` low); four-state power-down simulation
        of the final netlist (three forced power-downs with a descriptor waiting)
-     - passes, run r14 (bench and gate-level simulation). The power-down simulation of ``3ce71a1`` passes on
+     - passes, run r14 (bench and gate-level simulation). The power-down simulation of ``327e6dc`` passes on
        r14's final database
    * - S5
      - The base SRAM turned R270 is not manufacturable in a FinFET process, because its gates would run across those

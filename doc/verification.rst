@@ -552,7 +552,7 @@ are those rows of the Design review.
 The check fails on any of these, on a bench failure, and when the bench does not reach its end. A failing run ends
 2 us after its first failure.
 
-We ran the check of commit ``3ce71a1`` on run r14's final database (commit ``462bf3a``), read only, on one core. It
+We ran the check of commit ``327e6dc`` on run r14's final database (commit ``462bf3a``), read only, on one core. It
 passed.
 
 .. list-table::
@@ -585,7 +585,7 @@ Before the new steps, the check of commit ``cb6a142`` took 144 s on the same dat
 7.3 us simulated in 36 s. The new steps add about 19 us of simulated time, mostly power-ups with an idle engine.
 
 Each part has a fault case that runs the same bench on a changed copy of the netlist. All four failed as expected on
-run r14's final database with commit ``0db5813``, and the regulator and credit cases again with ``3ce71a1``, which
+run r14's final database with commit ``eb63a84``, and the regulator and credit cases again with ``327e6dc``, which
 moved their patterns into variables. Each took 167 to 279 s.
 
 .. list-table::

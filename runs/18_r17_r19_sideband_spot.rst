@@ -226,19 +226,74 @@ and y = 40 to 146 um, and the cell density under the blockage after detailed pla
      - 71
      - 68
 
-This one relieves the spot without moving the trouble: the file's wires stay short, the neighbours stay under two
-thirds of their horizontal tracks, and timing at the global route is better than r17's.
+At the global route this looked like a fix: the file's wires stay short, the neighbours stay under two thirds of their
+horizontal tracks, and timing is better than r17's. The detailed router showed otherwise (next section).
 
 Detailed routing of r19
 -----------------------
 
-RESULT_PLACEHOLDER
+r19's global route went to the detailed router at 8 threads, to the router's own end (``9d60abe``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - r17
+     - r19
+   * - 0
+     - 85,485
+     - 89,747
+   * - 1
+     - 23,672
+     - 25,832
+   * - 2
+     - 20,572
+     - 21,515
+   * - 3
+     - 7,230
+     - 8,270
+   * - 4
+     - 5,549
+     - 6,542
+   * - 5
+     - 4,584
+     - 5,435
+   * - 6
+     - 4,009
+     - 4,693
+
+Where the violations of iteration 5 lie, in 30 um squares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area (um)
+     - r17
+     - r19
+   * - East spot and below bank 1 (x 150 to 180, y 60 to 150)
+     - 3,424
+     - 305
+   * - North channel (x 60 to 120, y 210 to 254)
+     - 728
+     - 4,086
+   * - West of the channel (x 30 to 90, y 150 to 180)
+     - 0
+     - 659
+   * - Corner block (x 180 to 210, y 30 to 60)
+     - 318
+     - 371
+
+The blockage cleared the spot, but the logic that it moved filled the north channel, where the banks' pin edges and
+the stage buffer's write registers and read buffer already were, and after iteration 5 r19 stood 19% above r17. So
+this is the blockage of run r13 again with the trouble moved to the other crowded area, and ``363b5ba`` takes it
+out. r17's own spot kept falling by 7 to 15% an iteration up to iteration 9, more slowly than the rest of the die.
 
 Run r20: the new netlist to the global route
 --------------------------------------------
 
 r20 is ``make route-global THREADS=6`` in a fresh clone of ``cb6a142`` with an empty build folder: the engine reset
-copies, the sorted synthesis, the scan flops before placement, the sideband blockage and the tree changes together.
+copies, the sorted synthesis, the scan flops before placement, the sideband blockage (since taken out) and the tree
+changes together. It went no further than the global route.
 
 .. list-table::
    :header-rows: 1
@@ -313,5 +368,6 @@ Not done
 - None of r17 to r19 ran the ECO, the GDS or sign-off, and all three used r14's synthesis, not the netlist of the
   engine reset copies (``13599bc``, ``1e5be7f``) and the sorted synthesis (``2dc6202``).
 - The density of the tree stage's clock buffers in the file (100 um2 in the spot) was not addressed.
-- Moving the sideband file into SRAM macros would remove most of its wiring, but that is an RTL and floorplan change
-  that no run has tried.
+- The spot is still open after three attempts (r17 to r19), and no layout routes clean. Left are the router's own
+  iterations on r17's placement, which were still falling when stopped, and the sideband file itself: held in SRAM
+  macros, most of its wiring would go, but that is an RTL and floorplan change that no run has tried.

@@ -40,16 +40,19 @@ Since r14, each change was judged up to the clock tree, the global route or the 
   in r16;
 - every flop is swapped for its scan twin before global placement, so that the placer plans the area it places
   (`293e483`);
-- a partial blockage spreads the middle of the sideband register file (`45d1431`), whose own wires had filled 82 to
-  91% of the horizontal tracks of the east spot where the router failed: 57% in r19, with setup -6.8 ps at the
-  global route against -19.8 ps without it;
 - the detailed router runs to its own end, and the ECO routes a clean layout incrementally (`9d60abe`);
 - the engine reset is registered again in 81 copies by region inside the engine (`13599bc`, `1e5be7f`), the one RTL
   change since freeze, with r14's 25 setup misses at the peers' count gates as its reason: bench, coverage and the
   RTL check pass on it, and the reset paths to the count gates gained about 390 ps after detailed placement;
 - synthesis writes the same netlist byte for byte on every run (`2dc6202`), checked in CI.
 
-R19_DR_SUMMARY
+The router's failing spot in the east area is the middle of the stage buffer's sideband register file, whose own
+wires fill 82 to 91% of the horizontal tracks there at the global route against 43 to 67% around it (record "Runs r17
+to r19"). Three attempts on r14's synthesis missed it. The scan flops before placement left the spot as it was, and
+the router's violations in run r17 fell from 85,485 after iteration 0 to 2,831 after iteration 9, still falling when
+stopped. A capacity cut at the global route (r18) detoured the file's nets and cost 117 ps of setup. A partial
+blockage over the file (r19) cleared the spot but filled the north channel, and left 19% more violations than r17
+after iteration 5, so it was taken out again (`363b5ba`). No layout routes clean yet.
 
 None of these has been through a whole `make signoff` yet, so the figures in the table are still r14's where they
 name it.
@@ -87,7 +90,7 @@ a reason from a report, a review row or a failing test. The engine reset copies 
 | Power-down four-state simulation | no output or always-on input unknown, bases kept | passes: 0 unknown outputs, 0 unknown always-on inputs while isolated, 18 bases read back | run r14, `make signoff` |
 | Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the final netlists (1,315 samples) | run r14, `make signoff` |
 | Scan shift | every chain delivers its pattern | 18 of 18 chains on the final netlist | run r14, `make signoff` |
-| DRC, LVS, routing, antennas | clean | sign-off on r14: 5,524 shorts and 87,629 rule violations in routing, 30,896 DRC markers, 1,108 LVS shorts, every database shape in the GDS, antennas not applicable (the kit has no antenna rules); the router left 28,847 violations after two iterations in r14 and 4,489 after seven on r16's global route | runs r14 and r16 |
+| DRC, LVS, routing, antennas | clean | sign-off on r14: 5,524 shorts and 87,629 rule violations in routing, 30,896 DRC markers, 1,108 LVS shorts, every database shape in the GDS, antennas not applicable (the kit has no antenna rules); the router left 28,847 violations after two iterations in r14, and 2,831 after ten in r17, stopped while still falling | runs r14 and r17 |
 
 ## Layout of the repository
 
