@@ -261,6 +261,9 @@ r19's global route went to the detailed router at 8 threads, to the router's own
    * - 6
      - 4,009
      - 4,693
+   * - 7
+     - 3,622
+     - 4,354 (stopped in iteration 8)
 
 Where the violations of iteration 5 lie, in 30 um squares:
 
@@ -282,6 +285,12 @@ Where the violations of iteration 5 lie, in 30 um squares:
    * - Corner block (x 180 to 210, y 30 to 60)
      - 318
      - 371
+
+.. image:: r17-route-violations-iter9.png
+
+.. image:: r19-route-violations-iter7.png
+
+The markers of r17 after iteration 9 and of r19 after iteration 7 (``scripts/violation_map.tcl``).
 
 The blockage cleared the spot, but the logic that it moved filled the north channel, where the banks' pin edges and
 the stage buffer's write registers and read buffer already were, and after iteration 5 r19 stood 19% above r17. So

@@ -290,12 +290,12 @@ with run r14's setup misses as the reason; no run in this table has used them ye
      - Runs r17 to r19: the east spot is the sideband register file
    * - r19
      - r17's power grid; ``45d1431`` (sideband blockage, taken out in ``363b5ba``), ``THREADS=3``; detailed route at 8 threads
-     - detailed routing
+     - detailed routing (iterations 0 to 7, stopped)
      - +0.1 after placement, -1.4 after the tree, -6.8 at global route
      - -0.044 at global route
      - +7.8 after the tree, -7.2 at global route
      - 0 (2 extra iterations)
-     - 89,747, 25,832, 21,515, 8,270, 6,542, 5,435 and 4,693 router violations after iterations 0 to 6 (r17: 4,009)
+     - 89,747, 25,832, 21,515, 8,270, 6,542, 5,435, 4,693 and 4,354 router violations after iterations 0 to 7 (r17: 3,622), stopped
      - utilization 52.56% after the tree; spot's horizontal tracks 57% used
      - Runs r17 to r19: the east spot is the sideband register file
    * - r20
