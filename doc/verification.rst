@@ -581,6 +581,10 @@ passed.
    * - Wall time of ``make check-powerdown`` on one core
      - 246 s
 
+The reset-X, scan-shift and idle-power checks share the script's netlist and simulation code. With the scripts of
+commit ``969af3b`` all three passed again on the same database, next to this check: reset X on 1,315 samples of
+both netlists, 18 of 18 chains delivered (677 s of simulation), and idle power at 2.2% of full load.
+
 Before the new steps, the check of commit ``cb6a142`` took 144 s on the same database, with a build of 90 s and
 7.3 us simulated in 36 s. The new steps add about 19 us of simulated time, mostly power-ups with an idle engine.
 
