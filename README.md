@@ -87,7 +87,7 @@ a reason from a report, a review row or a failing test. The engine reset copies 
 | CI time | aim of 20 minutes | 2,076 s on 4 cores (6 of 6 steps passed), 1,312 s of it in global placement | `.ci/run` in a clean clone of `0d0440f` |
 | Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r14: `VDD` passes, `VDD_ENG` 2.89%, `VSS` 5.39% (LVS finds `VDD_ENG` shorted to `VSS`); own check at 1.25 times: 1.52% (`VDD`), 1.80% (`VDD_ENG`), 1.78% (`VSS`) | run r14, `make signoff` at `462bf3a` |
 | Idle standard-cell power | at most 15% of full load | 2.2% (0.894 of 41.020 mW, typical, extracted) | run r14, `make signoff` |
-| Power-down four-state simulation | no output or always-on input unknown, bases kept | passes: 0 unknown outputs, 0 unknown always-on inputs while isolated, 18 bases read back | run r14, `make signoff` |
+| Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes: 0 unknown outputs and always-on inputs, 24 bases read back, 8 descriptors and 272 beats against the reference model over 6 rail cycles, credits of 3 dropped descriptors given back | check of `327e6dc` on run r14's final database (the `make signoff` of r14 ran the earlier check: 18 bases) |
 | Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the final netlists (1,315 samples) | run r14, `make signoff` |
 | Scan shift | every chain delivers its pattern | 18 of 18 chains on the final netlist | run r14, `make signoff` |
 | DRC, LVS, routing, antennas | clean | sign-off on r14: 5,524 shorts and 87,629 rule violations in routing, 30,896 DRC markers, 1,108 LVS shorts, every database shape in the GDS, antennas not applicable (the kit has no antenna rules); the router left 28,847 violations after two iterations in r14, and 2,831 after ten in r17, stopped while still falling | runs r14 and r17 |
