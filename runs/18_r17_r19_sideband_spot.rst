@@ -2,8 +2,8 @@ Runs r17 to r19: the east spot is the sideband register file
 ============================================================
 
 Runs r17 to r19 start from run r14's synthesis, like r15 and r16, so that their figures compare with r16 on the same
-netlist. They ran at this session's commits before the engine reset copies and the synthesis sort, which change the
-netlist, and none of them went past the detailed router.
+netlist. The engine reset copies and the synthesis sort, which change the netlist, came later (run r20), and none of
+the runs went past the detailed router.
 
 What fills the spot
 -------------------
@@ -44,7 +44,7 @@ repository, guide length along the layer's direction over track length). The spo
      - 14%
      - 3%
      - 1%
-   * - Placement's repair buffers (the file's select and write-data trees)
+   * - Placement's repair buffers
      - 28%
      - 22%
      - 4%
@@ -70,9 +70,10 @@ Bank 1's read and write data, the DMA output slices, the clamp enables and the p
 layer there, so turning bank 1 or moving the output slices would not relieve the spot. The spot is the middle of the
 stage buffer's 128-entry sideband register file: 10,112 flops in 128 gated entries (``g_side``), its two 64-to-1 read
 multiplexers, the buffer trees of its read selects and write data, and 128 small clock trees, one for each entry's
-gate. The file reaches from x = 143 to 197 um and y = 56 to 141 um (5th to 95th percentile of its flops). The router's
-violations after iteration 6 in r16 stood in columns at x = 168, 174 and 179 um, under the M5 straps of the power
-grid, where every row's stacked vias from M2 to M5 cut into M3 and M4.
+gate. The file reaches from x = 143 to 197 um and y = 56 to 141 um (5th to 95th percentile of the 5,184 flops that
+keep their entry's name). The router's violations after iteration 6 in r16 stood in columns at x = 168, 174 and
+179 um, about the 5.4 um pitch of the power grid's M5 straps, whose stacked vias from the M2 rails cut into M3 and
+M4 in every row.
 
 The neighbours have room in the horizontal direction, though their cell density is the same (55 to 61% in 10 um
 bins after detailed placement):
@@ -115,8 +116,9 @@ Run r17: scan flops before global placement
 
 The flow swapped every DFFHQN for its SDFH after global placement, and the SDFH is 25% wider (1.350 against 1.080 um).
 The placer so planned 1,700 um2 less than the legalizer had to place, most of it where the flops are densest. r17
-swaps the flops first (``293e483``) and adds the bank 1 macro clock buffer (``0f5e05e``), at 8 threads to the global
-route:
+swaps the flops first (``293e483``), at 8 threads to the global route. Its tree had a first form of the macro pin
+buffer of ``0f5e05e``, with a limit of 30 um that no macro reached (bank 1 low at 29.9 um), and not yet the rule
+that a split gate keeps its largest group:
 
 .. list-table::
    :header-rows: 1
