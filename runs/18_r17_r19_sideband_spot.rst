@@ -234,7 +234,8 @@ horizontal tracks, and timing is better than r17's. The detailed router showed o
 Detailed routing of r19
 -----------------------
 
-r19's global route went to the detailed router at 8 threads, to the router's own end (``9d60abe``):
+r19's global route went to the detailed router at 8 threads with no last iteration set (``9d60abe``), and was stopped
+in iteration 8:
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +267,12 @@ r19's global route went to the detailed router at 8 threads, to the router's own
    * - 7
      - 3,622
      - 4,354 (stopped in iteration 8)
+   * - 8
+     - 3,336
+     - not run
+   * - 9
+     - 2,831 (stopped in iteration 10)
+     - not run
 
 Where the violations of iteration 5 lie, in 30 um squares:
 
