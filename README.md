@@ -54,6 +54,11 @@ stopped. A capacity cut at the global route (r18) detoured the file's nets and c
 blockage over the file (r19) cleared the spot but filled the north channel, and left 19% more violations than r17
 after iteration 5, so it was taken out again (`363b5ba`). No layout routes clean yet.
 
+Run r20 took the new netlist (the reset copies and the sorted synthesis) with these changes, and the blockage since
+taken out, from an empty build to the global route: 0 overflow, setup -5.3 ps and hold -8.3 ps after the stage's
+repair, and no engine reset path among the worst. `make handoff` builds the views for chip integration (integration
+notes), so far tried on r14's final database only. Release 1.0 has not been made, since no commit has signed off.
+
 None of these has been through a whole `make signoff` yet, so the figures in the table are still r14's where they
 name it.
 
