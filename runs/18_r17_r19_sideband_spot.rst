@@ -378,7 +378,8 @@ on one thread. The 15 routability iterations took about 10 s each and the second
 The rebuffering costs about as much wherever it first runs, and the timing that it buys is not recovered later,
 so the placer keeps its two timing-driven iterations. CI now runs the bench and a second synthesis beside the flow
 (``b7fe535``), which hides their 5 to 8 minutes. On 4 cores beside r19's routing, ``.ci/run`` in a clean clone of
-``0d0440f`` passed 6 of 6 steps in 2,076 s, 1,312 s of it in global placement. The aim of 20 minutes is not met.
+``0d0440f`` passed 6 of 6 steps in 2,076 s, 1,312 s of it in global placement, and on 8 cores in a clean clone of
+``f1ebef6`` (the same flow) in 1,821 s, 1,292 s of it in global placement. The aim of 20 minutes is not met.
 
 Not done
 --------

@@ -89,7 +89,7 @@ a reason from a report, a review row or a failing test. The engine reset copies 
 | Die area | at most 53,910 um2 (frozen with the RTL) | 53,907 um2, fixed in the floorplan from `aadbc5f` | floorplan of run r19 and of CI at `0d0440f` |
 | Clock slew at the typical corner | at most 60 ps at register clock pins | sign-off on r14: 155.5 ps on 189 of 23,570 pins; own estimate after the tree in r19: none over 60 ps (54.6 ps), macro clock pins 24 to 44 ps | runs r14 and r19 |
 | Synthesis reproducibility | the same netlist from the same commit | five syntheses at 1, 2 and 8 threads, one sha256; `make check-synth-repro` in CI | record "Synthesis reproducibility", `2dc6202` |
-| CI time | aim of 20 minutes | 2,076 s on 4 cores (6 of 6 steps passed), 1,312 s of it in global placement | `.ci/run` in a clean clone of `0d0440f` |
+| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement | `.ci/run` in a clean clone of `f1ebef6` |
 | Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r14: `VDD` passes, `VDD_ENG` 2.89%, `VSS` 5.39% (LVS finds `VDD_ENG` shorted to `VSS`); own check at 1.25 times: 1.52% (`VDD`), 1.80% (`VDD_ENG`), 1.78% (`VSS`) | run r14, `make signoff` at `462bf3a` |
 | Idle standard-cell power | at most 15% of full load | 2.2% (0.894 of 41.020 mW, typical, extracted) | run r14, `make signoff` |
 | Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes: 0 unknown outputs and always-on inputs, 24 bases read back, 8 descriptors and 272 beats against the reference model over 6 rail cycles, credits of 3 dropped descriptors given back | check of `327e6dc` on run r14's final database (the `make signoff` of r14 ran the earlier check: 18 bases) |
