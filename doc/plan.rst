@@ -350,6 +350,14 @@ the power control and the clocks are on the south edge, over the always-on arm.
   read data to the east each crossed one bank on M6. In the pilot run the stage buffer's 4,400 um2 of cells did not
   fit the 21.6 um channel and spread round the columns, and global routing overflowed by 97,000 on M2, M4 and M6,
   nearly all of it over the banks and beside them (see the run record of the pilot, section Global route).
+- Sideband arrays. The stage buffer's sideband register file (128 entries of 79 bits) is placed by script before
+  global placement, as one array a bank. Each bit is a band of four rows that holds the bank's 64 entries in index
+  order, 16 columns at a pitch of 84 sites, so that the flops fill 30% of the band and a bit's write net and its read
+  multiplexer tree stay inside it. The entry clocks run across the 79 bands. The even entries sit in the north channel
+  (x = 40.5 to 113.1 um, y = 166.0 to 251.3 um) and the odd entries below bank 1 (x = 111.4 to 184.0 um, y = 70.2 to
+  155.5 um), where the placer had put each bank's flops. Placed freely, the file filled 83 to 95% of the horizontal
+  tracks below bank 1 at the global route, and the detailed router did not converge there (record "Runs r21 and
+  r22").
 - South centre. The three cursor macros and the byte-count macro stand in one row on top of the south arm, two pairs
   facing each other across 13 um channels.
 - Keep-outs. A soft blockage in front of each macro's pin edge keeps global placement out, so that the hold buffers of

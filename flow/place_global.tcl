@@ -69,6 +69,97 @@ foreach inst [$block getInsts] {
 }
 puts "place_global: [llength $flops] flops swapped for scan flops"
 
+# SIDEBAND ARRAYS
+# The stage buffer's sideband register file (128 entries of 79 bits) is placed as two regular
+# arrays, one a bank, before global placement. Left to the placer, its flops and read
+# multiplexers mixed bit and entry nets, and below bank 1 they filled 83 to 95% of the
+# horizontal tracks at the global route, where the detailed router never converged (runs r14
+# to r21, record "Runs r21 and r22"). In an array each bit is a band of four rows with the bank's 64 entries in index
+# order, so that a bit's write net and its multiplexer tree stay inside the band, and the entry
+# clocks run across the bands. Each array sits where the placer put that bank's flops in run
+# r21: the even entries in the north channel, the odd ones below bank 1. The flops fill 30% of
+# a band, and the multiplexers are left to the placer.
+set side_bits 79
+set side_band_rows 4
+set side_columns 16
+set side_pitch 4.536                   ;# 84 sites
+set side_origins [dict create 0 {40.5 166.0} 1 {111.4 70.2}]
+
+set side_flops [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {\.u_stage_buf\.even_words\\\[([0-9]+)\\\]_reg$} $name -> word]} {
+    dict set side_flops 0 [expr {$word / $side_bits}] [expr {$word % $side_bits}] $inst
+  } elseif {[regexp {\.u_stage_buf\.g_side\\\[([0-9]+)\\\]\.side\\\[([0-9]+)\\\]_reg$} $name -> entry bit]} {
+    dict set side_flops [expr {$entry % 2}] [expr {$entry / 2}] $bit $inst
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set side_placed {}
+foreach bank {0 1} {
+  if {![dict exists $side_flops $bank] || [dict size [dict get $side_flops $bank]] != 64} {
+    error "sideband bank $bank: entries not found in the netlist"
+  }
+  lassign [dict get $side_origins $bank] origin_x origin_y
+  set array_box [list [expr {round($origin_x * $dbu)}] [expr {round($origin_y * $dbu)}] \
+    [expr {round(($origin_x + $side_columns * $side_pitch) * $dbu)}] \
+    [expr {round($origin_y * $dbu) + $side_bits * $side_band_rows * $row_height}]]
+  lassign $array_box box_xl box_yl box_xh box_yh
+
+  # Rows of the array, and the fixed cells (taps) in them
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $box_yl && [$box yMax] <= $box_yh + $row_height && [$box xMin] <= $box_xl && [$box xMax] >= $box_xh} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  if {[llength $rows] < $side_bits * $side_band_rows} {
+    error "sideband bank $bank: [llength $rows] full rows under the array, [expr {$side_bits * $side_band_rows}] needed"
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+      set box [$inst getBBox]
+      if {[$box xMax] > $box_xl && [$box xMin] < $box_xh && [$box yMax] > $box_yl && [$box yMin] < $box_yh} {
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+
+  dict for {index bits} [dict get $side_flops $bank] {
+    if {[dict size $bits] != $side_bits} {
+      error "sideband bank $bank entry $index: [dict size $bits] bits"
+    }
+    dict for {bit inst} $bits {
+      lassign [lindex $rows [expr {$bit * $side_band_rows + $index % $side_band_rows}]] y row
+      set row_x [[$row getBBox] xMin]
+      set x [expr {round(($origin_x + ($index / $side_band_rows) * $side_pitch) * $dbu)}]
+      set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+      set width [[$inst getMaster] getWidth]
+      if {[dict exists $taken $y]} {
+        foreach span [lsort -integer -index 0 [dict get $taken $y]] {
+          lassign $span left right
+          if {$x < $right && $x + $width > $left} {
+            set x [expr {$row_x + (($right - $row_x + $site_width - 1) / $site_width) * $site_width}]
+          }
+        }
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend side_placed $inst
+    }
+  }
+  puts [format "place_global: sideband bank %d in an array at (%.1f %.1f) to (%.1f %.1f) um" $bank \
+    [expr {$box_xl / double($dbu)}] [expr {$box_yl / double($dbu)}] \
+    [expr {$box_xh / double($dbu)}] [expr {$box_yh / double($dbu)}]]
+}
+
 # GLOBAL ROUTING MODEL
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -216,6 +307,9 @@ global_placement \
   -pad_left 1 \
   -pad_right 1
 
+foreach inst $side_placed {
+  $inst setPlacementStatus PLACED
+}
 foreach inst $joined {
   [$inst getGroup] removeInst $inst
 }
