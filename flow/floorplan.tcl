@@ -220,16 +220,20 @@ place $base [expr {$x1 - $base_width}] $y0 R0 up
 # columns, and global routing overflowed by 97,000 on M2, M4 and M6 over and beside them. The
 # channel now holds the stage buffer, and no bus crosses a bank: the response and DMA pins
 # lie below the banks. Data bits 255:0 are in the top row and 511:256 below it.
+# The lower bank stands two rows below the upper one. Abutted, the upper bank's lowest pin
+# (read data bit 0 on M4) lay within M4 spacing of the lower bank's obstruction, and these
+# were the last two router violations of run r22.
 lassign [macro_size [lindex [find_macros fakeram7_64x256 *u_bank0_lo.*] 0]] stage_width stage_height
+set stage_gap 0.54
 set stage_left $x0
 set stage_right [expr {$west_right - $stage_width}]
 set stage_top [expr {$y1 - $stage_height}]
-set stage_bottom [expr {$y1 - 2 * $stage_height}]
+set stage_bottom [expr {$y1 - 2 * $stage_height - $stage_gap}]
 foreach {bank left orient} [list bank0 $stage_left MY bank1 $stage_right R0] {
   set upper [find_macros fakeram7_64x256 *u_${bank}_lo.*]
   place $upper $left $stage_top $orient down
   set top_edge [um [[[$block findInst $upper] getBBox] yMin]]
-  place [find_macros fakeram7_64x256 *u_${bank}_hi.*] $left [expr {$top_edge - $stage_height}] $orient down
+  place [find_macros fakeram7_64x256 *u_${bank}_hi.*] $left [expr {$top_edge - $stage_gap - $stage_height}] $orient down
 }
 
 # No rows in the column between bank 1 and the east arm. In run r3 global placement put about
