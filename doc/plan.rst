@@ -356,8 +356,8 @@ the power control and the clocks are on the south edge, over the always-on arm.
   multiplexer tree stay inside it. The entry clocks run across the 79 bands. The even entries sit in the north channel
   (x = 40.5 to 113.1 um, y = 166.0 to 251.3 um) and the odd entries below bank 1 (x = 111.4 to 184.0 um, y = 70.2 to
   155.5 um), where the placer had put each bank's flops. Placed freely, the file filled 83 to 95% of the horizontal
-  tracks below bank 1 at the global route, and the detailed router did not converge there (record "Runs r21 and
-  r22").
+  tracks below bank 1 at the global route, and the detailed router did not converge there (record "Runs r21 to
+  r23").
 - South centre. The three cursor macros and the byte-count macro stand in one row on top of the south arm, two pairs
   facing each other across 13 um channels.
 - Keep-outs. A soft blockage in front of each macro's pin edge keeps global placement out, so that the hold buffers of

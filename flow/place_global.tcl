@@ -73,12 +73,12 @@ puts "place_global: [llength $flops] flops swapped for scan flops"
 # The stage buffer's sideband register file (128 entries of 79 bits) is placed as two regular
 # arrays, one a bank, before global placement. Left to the placer, its flops and read
 # multiplexers mixed bit and entry nets, and below bank 1 they filled 83 to 95% of the
-# horizontal tracks at the global route, where the detailed router never converged (runs r14
-# to r21, record "Runs r21 and r22"). In an array each bit is a band of four rows with the bank's 64 entries in index
-# order, so that a bit's write net and its multiplexer tree stay inside the band, and the entry
-# clocks run across the bands. Each array sits where the placer put that bank's flops in run
-# r21: the even entries in the north channel, the odd ones below bank 1. The flops fill 30% of
-# a band, and the multiplexers are left to the placer.
+# horizontal tracks at the global route, where the detailed router never converged (runs r14 to
+# r21, record "Runs r21 to r23"). In an array each bit is a band of four rows with the bank's 64
+# entries in index order, so that a bit's write net and its multiplexer tree stay inside the
+# band, and the entry clocks run across the bands. Each array sits where the placer put that
+# bank's flops in run r21: the even entries in the north channel, the odd ones below bank 1. The
+# flops fill 30% of a band, and the multiplexers are left to the placer.
 set side_bits 79
 set side_band_rows 4
 set side_columns 16
