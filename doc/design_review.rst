@@ -13,7 +13,9 @@ of 17 items and the four-state power-down simulation passed, with no unknown out
 engine was off and all 18 bases read back. Sign-off timed every mode on r14's routed layout (run record "Run r14").
 Hold passed, and setup missed by 21.4 ps on 25 endpoints in ``func`` and ``eng_off``, the worst from the engine reset
 register to the enable of a peer's count gate. That layout still held 28,847 router violations, so its timing stays
-on the pending list. Runs r15 and r16 stopped before sign-off. The last column gives each row's status.
+on the pending list. Runs r15 to r23 stopped before sign-off. In run r22 the detailed router first ran to its own
+end, with 2 violations left at the abutted staging banks (record "Runs r21 to r23"). The last column gives each
+row's status.
 
 .. list-table::
    :header-rows: 1

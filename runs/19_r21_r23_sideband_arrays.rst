@@ -224,7 +224,40 @@ The lower bank of each column now stands two rows (0.576 um after rounding to th
 Run r23
 -------
 
-RESULT_R23
+Run r23 is commit ``3a64894`` (the arrays and the parted banks) on r21's synthesis, ``make route THREADS=12`` in a
+worktree, every stage from the floorplan on run again. The lower banks now stand at y = 159.072 um, 0.576 um below the
+upper ones at 206.448 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time (s)
+     - Result
+   * - Global placement
+     - 1,299
+     -
+   * - Detailed placement
+     - 159
+     - setup +0.9 ps
+   * - Clock tree
+     - 359
+     - setup -6.2 ps (TNS -6.5 ps), hold +6.6 ps
+   * - Global route
+     - 585
+     - no overflow, setup -29.7 ps (TNS -197.6 ps), hold -6.4 ps, utilization 52.52%, 6 bins over 90%
+   * - Detailed route
+     - 2,201
+     - 54,462, 7,421, 5,750, 297, 33 and 0 violations after iterations 0 to 5
+
+The router converged in its normal iterations, with no violation left after iteration 5, in 37 minutes. This is the
+first layout of the block that the detailed router leaves clean. The worst setup paths at the global route run from
+``dma_ready`` to the enables of the spare register's clock gates, and the last cell of the worst one (an ``AO21x1``
+driving the gate's enable) takes 131 ps. The input budget counts from the mean register clock arrival (700 ps), and
+the gate's clock arrives 171 ps before that, as a gate sits above its registers in the tree. These paths are the
+ones to watch after the ECO.
+
+ECO_R23
 
 What was not run
 ----------------

@@ -7,7 +7,7 @@ standard-cell area.
 
 RTL freeze is at commit ``82748a1``: runs r3 to r19 all used its RTL, and a later change to ``rtl/`` needs a reason
 from a report, a review row or a failing test. The engine reset copies (``13599bc``, ``1e5be7f``) are such a change,
-with run r14's setup misses as the reason; no run in this table has used them yet.
+with run r14's setup misses as the reason; runs r20 and later use them.
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +308,45 @@ with run r14's setup misses as the reason; no run in this table has used them ye
      - not run
      - utilization 49.08% placed, 52.54% at global route; 97,627 synthesized cells
      - Runs r17 to r19: the east spot is the sideband register file
+   * - r21
+     - ``580cb68``, ``make signoff THREADS=12`` in a fresh clone with an empty build folder
+     - detailed routing (iterations 0 to 10, stopped as not converging)
+     - -2.0 after placement, -2.7 after the tree, -4.7 at global route
+     - -0.015 at global route
+     - +5.2 after the tree, -19.3 at global route
+     - 0
+     - 85,445, 26,048, 22,638, 10,522, 8,554, 7,744, 7,089, 6,770, 6,265, 5,577 and 4,165 router violations after
+       iterations 0 to 10
+     - utilization 52.51% at global route; east spot's M2, M4 and M6 tracks 83%, 95% and 88% used
+     - Runs r21 to r23: the sideband file in arrays
+   * - r22
+     - r21's synthesis; sideband arrays (``9560c51``); ``THREADS=3`` to global route, detailed route at 12 threads
+     - detailed routing (to the router's own end)
+     - +3.3 after placement, -22.7 at global route
+     - -0.080 at global route
+     - -7.8 at global route
+     - 0
+     - 55,888, 7,868, 5,208, 256, 13 and 3 after iterations 0 to 5, 2 at the end (abutted staging banks)
+     - utilization 52.60% at global route; east spot's M2, M4 and M6 tracks 55%, 54% and 2% used
+     - Runs r21 to r23: the sideband file in arrays
+   * - r23
+     - ``3a64894`` (arrays, staging banks parted) on r21's synthesis, ``make route THREADS=12`` in a worktree
+     - detailed routing (converged); ECO started, see the record
+     - +0.9 after placement, -6.2 after the tree, -29.7 at global route
+     - -0.198 at global route
+     - +6.6 after the tree, -6.4 at global route
+     - 0
+     - 54,462, 7,421, 5,750, 297, 33 and 0 router violations after iterations 0 to 5
+     - utilization 52.52% at global route
+     - Runs r21 to r23: the sideband file in arrays
+   * - g0 to g3
+     - r21's synthesis, ``THREADS=3``: the flow as it stands, ``-keep_resize_below_overflow 0``, ``remove_buffers``,
+       and the arrays with ``remove_buffers``
+     - global route (g1 global placement only)
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - not run
+     - global placement 1,243, 2,135, 513 and 410 s
+     - Global placement time

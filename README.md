@@ -27,8 +27,8 @@ drop, slack, clock slew and electrical limits stay open with r14's figures in `s
 passed. The detailed router left 28,847 violations after the two iterations of the ECO's route, and the DRC, LVS and
 routing misses come from them. Setup missed by 21.4 ps on 25 endpoints, and hold passed.
 
-Since r14, each change was judged up to the clock tree, the global route or the detailed route on r14's synthesis
-(records "Runs r15 and r16" and "Runs r17 to r19"):
+Since r14, each of these changes was judged up to the clock tree, the global route or the detailed route on r14's
+synthesis (records "Runs r15 and r16" and "Runs r17 to r19"):
 
 - each `dma_data` slice has its byte enables beside it on the east edge (`0722cac`), and an engine clock gate whose
   registers lie in groups far apart gets a copy for each group (`a34952a`), the gate keeping its largest group
@@ -46,21 +46,28 @@ Since r14, each change was judged up to the clock tree, the global route or the 
   RTL check pass on it, and the reset paths to the count gates gained about 390 ps after detailed placement;
 - synthesis writes the same netlist byte for byte on every run (`2dc6202`), checked in CI.
 
-The router's failing spot in the east area is the middle of the stage buffer's sideband register file, whose own
-wires fill 82 to 91% of the horizontal tracks there at the global route against 43 to 67% around it (record "Runs r17
-to r19"). Three attempts on r14's synthesis missed it. The scan flops before placement left the spot as it was, and
-the router's violations in run r17 fell from 85,485 after iteration 0 to 2,831 after iteration 9, still falling when
-stopped. A capacity cut at the global route (r18) detoured the file's nets and cost 117 ps of setup. A partial
-blockage over the file (r19) cleared the spot but filled the north channel, and left 19% more violations than r17
-after iteration 5, so it was taken out again (`363b5ba`). No layout routes clean yet.
+Run r21, a fresh clone of commit `580cb68` with `make signoff THREADS=12`, was the first whole run with all of
+these. Its detailed router did not converge: 85,445 violations after iteration 0 and still 4,165 after iteration 10,
+falling by 5 to 11% an iteration, nearly all of them in one spot below bank 1. We stopped it there, so its ECO, final
+stage and sign-off did not run (record "Runs r21 to r23"). The spot was the odd half of the stage buffer's sideband
+register file, 5,056 flops with their read multiplexers, which the placer had mixed so that every bit's nets crossed
+the whole half. At r21's global route it used 83%, 95% and 88% of the M2, M4 and M6 tracks there. Three earlier
+attempts on it (r17 to r19) had missed.
 
-Run r20 took the new netlist (the reset copies and the sorted synthesis) with these changes, and the blockage since
-taken out, from an empty build to the global route: 0 overflow, setup -5.3 ps and hold -8.3 ps after the stage's
-repair, and no engine reset path among the worst. `make handoff` builds the views for chip integration (integration
-notes), so far tried on r14's final database only. Release 1.0 has not been made, since no commit has signed off.
+From `9560c51` the flow places the file as two regular arrays before global placement, one a bank, each bit a band
+of four rows with the bank's entries in index order, so that a bit's write net and read multiplexer tree stay inside
+its band. In run r22 the spot fell to 55%, 54% and 2% of the same tracks, and the detailed router ran to its own end
+in 38 minutes with 2 violations left (55,888, 7,868, 5,208, 256 and 13 after iterations 0 to 4). Both lay where the
+upper staging bank of each column abutted the lower one, and `3a64894` parts them by two rows. In run r23 the router
+then converged in its own iterations, with 54,462 violations after iteration 0 and none after iteration 5, in 37
+minutes: the block's first clean detailed route. Setup at the global route is -29.7 ps on paths from `dma_ready` to
+the output stage's clock gates, which the ECO is to repair after routing. No run has yet taken the arrays through
+the ECO and sign-off.
 
-None of these has been through a whole `make signoff` yet, so the figures in the table are still r14's where they
-name it.
+`make handoff` builds the views for chip integration (integration notes), so far tried on r14's final database only.
+Release 1.0 has not been made, since no commit has signed off.
+
+The figures in the table are still r14's where they name it, since r14 is the latest run that reached sign-off.
 
 The table gives each target against the latest measured figure and the run that made it. Open items stand in
 `signoff/pending` with their figures, and the runs are in `runs/`.
@@ -95,7 +102,7 @@ a reason from a report, a review row or a failing test. The engine reset copies 
 | Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes: 0 unknown outputs and always-on inputs, 24 bases read back, 8 descriptors and 272 beats against the reference model over 6 rail cycles, credits of 3 dropped descriptors given back | check of `327e6dc` on run r14's final database (the `make signoff` of r14 ran the earlier check: 18 bases) |
 | Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the final netlists (1,315 samples) | run r14, `make signoff` |
 | Scan shift | every chain delivers its pattern | 18 of 18 chains on the final netlist | run r14, `make signoff` |
-| DRC, LVS, routing, antennas | clean | sign-off on r14: 5,524 shorts and 87,629 rule violations in routing, 30,896 DRC markers, 1,108 LVS shorts, every database shape in the GDS, antennas not applicable (the kit has no antenna rules); the router left 28,847 violations after two iterations in r14, and 2,831 after ten in r17, stopped while still falling | runs r14 and r17 |
+| DRC, LVS, routing, antennas | clean | sign-off on r14: 5,524 shorts and 87,629 rule violations in routing, 30,896 DRC markers, 1,108 LVS shorts, every database shape in the GDS, antennas not applicable (the kit has no antenna rules); the router left 28,847 violations after two iterations in r14; with the sideband arrays it converged to 0 after iteration 5 in r23 (`3a64894`), not yet through sign-off | runs r14 and r23 |
 
 ## Layout of the repository
 
