@@ -257,11 +257,26 @@ driving the gate's enable) takes 131 ps. The input budget counts from the mean r
 the gate's clock arrives 171 ps before that, as a gate sits above its registers in the tree. These paths are the
 ones to watch after the ECO.
 
-ECO_R23
+We then ran the ECO stage on r23's routed database (``make eco THREADS=14``), its first run on a clean layout:
+
+- On its own extraction, setup read -44.7 ps on 133 endpoints (the ``dma_ready`` paths above) and hold -7.2 ps.
+- The setup repair stopped at its first move with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+  'u_engine._66709_/Y' and net '_39798_' ... found route to 1 pins, expected 2``, the error of runs r8 and r9, though
+  the route stage keeps the global router's guides.
+- The hold repair inserted 254 buffers and reached +10.0 ps. With the repair's other cells that made 357 edits, no
+  unchanged cell moved, and the wires of 718 nets were taken off.
+- The incremental route stopped in its iteration 0 with ``Error: checkConnectivity break`` on 7,753 nets, among them
+  nets that no edit touched (``_00000_``, ``rsp_data[174]``), and the stage failed (exit 2).
+
+So the incremental ECO has been seen to fail on a clean layout, on wires that it did not edit. The ECO session
+extracts the layout and then writes the database that the routing session reads, and sign-off's own note says that
+extraction drops the router's patches, so that is the first cause to test. The setup misses are the other open
+point: the guides of some nets repaired at the global route no longer form a tree. Neither has been fixed, and no
+run has reached the final stage or sign-off with the arrays.
 
 What was not run
 ----------------
 
-No run here went through the ECO, the final stage or sign-off, so the array change has not been through sign-off's
-timing, DRC or LVS. Runs r22 and r23 were made in worktrees with the build folder seeded from r21's synthesis, not
+No run here reached the final stage or sign-off, so the array change has not been through sign-off's timing, DRC or
+LVS. Runs r22 and r23 were made in worktrees with the build folder seeded from r21's synthesis, not
 from a clean clone.

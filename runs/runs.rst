@@ -331,7 +331,7 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - Runs r21 to r23: the sideband file in arrays
    * - r23
      - ``3a64894`` (arrays, staging banks parted) on r21's synthesis, ``make route THREADS=12`` in a worktree
-     - detailed routing (converged); ECO started, see the record
+     - detailed routing (converged); the ECO's incremental route failed (checkConnectivity on 7,753 nets)
      - +0.9 after placement, -6.2 after the tree, -29.7 at global route
      - -0.198 at global route
      - +6.6 after the tree, -6.4 at global route

@@ -61,8 +61,9 @@ in 38 minutes with 2 violations left (55,888, 7,868, 5,208, 256 and 13 after ite
 upper staging bank of each column abutted the lower one, and `3a64894` parts them by two rows. In run r23 the router
 then converged in its own iterations, with 54,462 violations after iteration 0 and none after iteration 5, in 37
 minutes: the block's first clean detailed route. Setup at the global route is -29.7 ps on paths from `dma_ready` to
-the output stage's clock gates, which the ECO is to repair after routing. No run has yet taken the arrays through
-the ECO and sign-off.
+the output stage's clock gates. The ECO on r23's routed database did not get through: its setup repair stopped
+at its first move (RSZ-0074), and its incremental route broke on wires that no edit had touched. No run has yet
+taken the arrays through the ECO and sign-off.
 
 `make handoff` builds the views for chip integration (integration notes), so far tried on r14's final database only.
 Release 1.0 has not been made, since no commit has signed off.
