@@ -180,6 +180,110 @@ foreach layer {M1 M2} {
   join_straps $ground $layer 0.1 horizontal
 }
 
+# pdngen lays each region's horizontal straps from that region's own lower edge, so the M8
+# straps of the engine's east rectangle and those of the east arm end 7 um apart at heights
+# 0.39 um apart, and join_straps, which wants ends that line up, bridges none of them. The
+# arm's VSS then reached a bump only down the arm's one M9 strap and west along the south
+# arm: sign-off read 38.5 mV (5.5%) all along the arm on run r24's layout with the tiled feed
+# points, against at most 10 mV in the engine beside it. Here two shapes of one net on a
+# horizontal layer are bridged where one ends less than max_gap before the other begins and
+# their heights overlap by at least min_overlap, over the shared height, where no shape of
+# another net lies within the spacing of wide wires. M8 carries no signal wires.
+proc bridge_offset_straps {net_name layer_name max_gap min_overlap} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set spacing [expr {round(1.08 * $dbu)}]
+  set own {}
+  set others {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$net getName] eq $net_name} {
+          lappend own $rect
+        } else {
+          lappend others $rect
+        }
+      }
+    }
+  }
+  set own [lsort -integer -index 0 $own]
+  set limit [expr {round($max_gap * $dbu)}]
+  set overlap_min [expr {round($min_overlap * $dbu)}]
+  set swire ""
+  set bridges 0
+  set count [llength $own]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $own $i] ax0 ay0 ax1 ay1
+    # The nearest shape that begins after this one ends, within the gap, at an overlapping height.
+    set best ""
+    for {set j 0} {$j < $count} {incr j} {
+      lassign [lindex $own $j] bx0 by0 bx1 by1
+      if {$bx0 <= $ax1 || $bx0 - $ax1 > $limit} {
+        continue
+      }
+      set low [expr {max($ay0, $by0)}]
+      set high [expr {min($ay1, $by1)}]
+      if {$high - $low < $overlap_min} {
+        continue
+      }
+      if {$best eq "" || $bx0 < [lindex $best 2]} {
+        set best [list $ax1 $low $bx0 $high]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best llx lly urx ury
+    # An own shape already spanning the gap at that height needs no bridge.
+    set covered 0
+    foreach rect $own {
+      lassign $rect ox0 oy0 ox1 oy1
+      if {$ox0 <= $llx && $ox1 >= $urx && $oy0 <= $lly && $oy1 >= $ury} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set clear 1
+    foreach other $others {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$ox0 < $urx + $spacing && $ox1 > $llx - $spacing && $oy0 < $ury + $spacing && $oy1 > $lly - $spacing} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} {
+      continue
+    }
+    if {$swire eq ""} {
+      set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    }
+    # The bridge reaches 0.2 um into both shapes, so that it overlaps them instead of abutting.
+    set reach [expr {round(0.2 * $dbu)}]
+    set llx [expr {$llx - $reach}]
+    set urx [expr {$urx + $reach}]
+    odb::dbSBox_create $swire $layer $llx $lly $urx $ury STRIPE
+    lappend own [list $llx $lly $urx $ury]
+    incr bridges
+  }
+  puts "bridge_offset_straps: $bridges bridges for $net_name on $layer_name"
+  return $bridges
+}
+
+foreach net_name [list $ground $engine_supply] {
+  bridge_offset_straps $net_name M8 8.0 0.5
+}
+
 # EAST ARM
 # VDD reaches the north end of the 8.1 um east arm only along the arm, on one M9 strap that
 # pdngen clips to 0.8 um. A trial analysis read a 6.6% drop at that end at 1.25 times full

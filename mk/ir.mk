@@ -5,11 +5,12 @@ OWN_NETLIST_DB ?= $(FLOW_BUILD)/final.odb
 OWN_BUILD ?= $(FLOW_BUILD)/own
 OWN_POWER ?= $(OWN_BUILD)/idle_power
 OWN_IR_BUMPS ?= $(FLOW_BUILD)/reports/bumps.tsv
+OWN_IR_PADS ?= $(FLOW_BUILD)/reports/bumps.txt
 OWN_IR_SCALE ?= 1.25
 OWN_IR = $(OWN_BUILD)/ir
 OWN_IR_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 OWN_IR_ENV = IR_DB=$(OWN_NETLIST_DB) IR_VCD=$(OWN_POWER)/full.vcd VCD_SCOPE=activity_tb/dut \
-  IR_SDC=constraints/func.sdc IR_SCALE=$(OWN_IR_SCALE)
+  IR_SDC=constraints/func.sdc IR_SCALE=$(OWN_IR_SCALE) IR_PADS=$(OWN_IR_PADS)
 
 .PHONY: check-ir check-ir-fault
 

@@ -3,12 +3,12 @@ proc fail {reason} {
   exit 1
 }
 
-foreach name {FLOW_BUILD IR_DB IR_VCD VCD_SCOPE IR_SDC IR_BUMPS IR_REPORT} {
+foreach name {FLOW_BUILD IR_DB IR_VCD VCD_SCOPE IR_SDC IR_BUMPS IR_PADS IR_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach name {IR_DB IR_VCD IR_SDC IR_BUMPS} {
+foreach name {IR_DB IR_VCD IR_SDC IR_BUMPS IR_PADS} {
   if {![file isfile $::env($name)]} {
     fail "$::env($name) is missing"
   }
@@ -31,15 +31,33 @@ set report_root [file rootname $::env(IR_REPORT)]
 file mkdir [file dirname $::env(IR_REPORT)]
 
 # SOURCES
-# Each feed point stands for a bump pad, so psm is given a pad-sized square around it and takes
-# the part of it that lies on the net's M9 straps.
+# Each bump that has a feed point in IR_BUMPS (the pdn stage's bumps.tsv, or a fault case's
+# copy with bumps taken out) is given to psm as its 16 um pad, a square around the pad centre
+# from IR_PADS (the pdn stage's bumps.txt), and psm takes the part of it that lies on the net's
+# M9 straps. Until run r24 the square was laid round each feed point instead, and the square
+# round a point on the easternmost VSS strap of the engine reached the VSS strap of the east
+# arm 8 um away, outside the pad: the own analysis of r24's layout fed the arm there and read
+# no drop along it, where sign-off, fed inside the pads, read 38.5 mV.
 set pad_size 16.0
+set pads [dict create]
+set handle [open $::env(IR_PADS)]
+foreach line [split [read $handle] \n] {
+  if {$line eq "" || [string match "VDD sites:*" $line]} {
+    continue
+  }
+  if {![regexp {^(bump_\d+_\d+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\d+ feed points$} $line -> bump net x y]} {
+    fail "$::env(IR_PADS) line not read: '$line'"
+  }
+  dict set pads $bump [list $net $x $y]
+}
+close $handle
 set handle [open $::env(IR_BUMPS)]
 set header [gets $handle]
 if {[split $header \t] ne {bump net x_um y_um}} {
   fail "$::env(IR_BUMPS) has the header '$header'"
 }
 set feeds [dict create]
+set fed [dict create]
 while {[gets $handle line] >= 0} {
   set fields [split $line \t]
   lassign $fields bump net x y
@@ -48,6 +66,10 @@ while {[gets $handle line] >= 0} {
     fail "$::env(IR_BUMPS) line not read: '$line'"
   }
   dict lappend feeds $net [list $x $y]
+  if {![dict exists $pads $bump] || [lindex [dict get $pads $bump] 0] ne $net} {
+    fail "$::env(IR_BUMPS) names $bump on $net, which $::env(IR_PADS) does not give"
+  }
+  dict set fed $net $bump 1
 }
 close $handle
 
@@ -57,8 +79,8 @@ foreach net $nets {
   }
   set voltage [expr {$net eq $ground ? 0.0 : $supply_voltage}]
   set handle [open ${report_root}_$net.vsrc w]
-  foreach point [dict get $feeds $net] {
-    puts $handle [format "%.3f,%.3f,%.1f,%.2f" {*}$point $pad_size $voltage]
+  foreach bump [dict keys [dict get $fed $net]] {
+    puts $handle [format "%.3f,%.3f,%.1f,%.2f" {*}[lrange [dict get $pads $bump] 1 2] $pad_size $voltage]
   }
   close $handle
 }
@@ -241,12 +263,12 @@ puts $handle [format "Power given: %.3f mW (standard cells %.3f mW, macros %.3f 
   [expr {$total_power * 1e3}] [expr {$cell_power * 1e3}] [expr {$macro_power * 1e3}]]
 puts $handle ""
 puts $handle [format "%-8s %12s %12s %10s %10s %10s  %s" \
-  Net "Feed points" "Power (mW)" "Drop (mV)" "Drop (%)" "Limit (%)" "Worst pin (um)"]
+  Net "Bumps" "Power (mW)" "Drop (mV)" "Drop (%)" "Limit (%)" "Worst pin (um)"]
 set over {}
 foreach net $nets {
   set drop [dict get $drops $net]
   set percent [expr {100.0 * $drop / $supply_voltage}]
-  puts $handle [format "%-8s %12d %12.3f %10.2f %10.2f %10.1f  %s" $net [llength [dict get $feeds $net]] \
+  puts $handle [format "%-8s %12d %12.3f %10.2f %10.2f %10.1f  %s" $net [dict size [dict get $fed $net]] \
     [expr {[dict get $given $net] * 1e3}] [expr {$drop * 1e3}] $percent [expr {100.0 * $drop_limit}] \
     [dict get $worst_pins $net]]
   if {$drop > $drop_limit * $supply_voltage} {
