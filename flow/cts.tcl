@@ -403,6 +403,22 @@ foreach inst $new_cells {
 puts "cts: [llength $unconnected] new cells with no net joined the domain of their place: $unconnected"
 legalize
 
+# SCAN ENABLE, WITH THE GATE COPIES
+# The gate copies above join the test-enable nets that the first repair had buffered for the
+# gates alone, and stand up to 100 um from them. On run r24's final layout sign-off read a
+# slew over 0.32 ns at SS on 160 scan-enable pins of output-stage gates and their copies (worst
+# 0.496 ns at u_engine.u_stage_buf.g_out[6].u_out_gate.u_cell_copy5/SE). The scan-enable
+# nets are repaired again here, with the copies in place and the case analysis lifted as above.
+# The repair leaves clock nets alone.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+dict for {domain count} [assign_new_cells] {
+  dict incr scan_enable_cells $domain $count
+}
+legalize
+
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

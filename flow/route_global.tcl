@@ -80,7 +80,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
+# The functional SDC holds scan_en at 0, and repair_design passes over a constant net, so the
+# scan-enable tree would keep the sizes that placement estimates gave it. It is lifted for the
+# time of the repair, as in the tree stage.
+unset_case_analysis [get_ports scan_en]
+# The routes' estimate reads lower slews than the extracted layout: on run r24 about 50 pins
+# that this repair had met read up to 0.44 ns at SS in sign-off against 0.32 ns. A 10% margin.
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
 # On run r13 the hold repair stopped at its first move with GRT-0228 (an edge usage of 65534
 # against a limit of 3,300 at gcell (2, 48), a count below zero) inside the incremental route,
