@@ -59,6 +59,27 @@ if {$::env(ECO_TCL) ne ""} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/10_eco_routed.spef
   }
+  # repair_timing sets the parasitics source to the detailed route whenever the design is
+  # routed (design_is_routed), and under that source it builds each net's buffer tree from
+  # the global route: RSZ-0074 is that tree reaching fewer loads than the net has, on nets
+  # with a load in the driver's own routing cell. Runs r23 and r24 stopped there at -11.3 and
+  # -11.2 ps. For the time of the repair the design is reported unrouted, so that the source
+  # stays the placement estimate set above, and a tree is built over the net's Steiner tree.
+  rename design_is_routed eco_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+  # Slew first, on the extracted layout: on run r24 sign-off read 210 pins over 0.32 ns at SS,
+  # 161 of them scan-enable pins (the functional SDC holds scan_en at 0 and the repair passes
+  # over a constant net, so it is lifted here as in the earlier stages) and about 50 others up
+  # to 0.44 ns, which the global-route stage had met on its estimates. The 10% margin covers
+  # the fast-corner figure, which sign-off reads as well.
+  unset_case_analysis [get_ports scan_en]
+  if {[catch {repair_design -slew_margin 10} message]} {
+    set repair_error "design: $message"
+    puts "WARNING: design repair stopped: $message"
+  }
+  set_case_analysis 0 [get_ports scan_en]
   # RSZ-0074 names a net whose tree the repair could not build: on r23's layout _39798_,
   # _87288_ and net8607 (a route to 1 of 2, 1 of 3 and 1 of 21 pins), each with a load in
   # its driver's own routing cell. The same three came back with the placement global-routed
@@ -88,12 +109,12 @@ if {$::env(ECO_TCL) ne ""} {
       }
       continue
     }
-    set repair_error "setup: $message"
+    set repair_error [string trim "$repair_error setup: $message"]
     puts "WARNING: setup repair stopped: $message"
     break
   }
   if {$round == 10} {
-    set repair_error "setup: RSZ-0074 in ten rounds"
+    set repair_error [string trim "$repair_error setup: RSZ-0074 in ten rounds"]
   }
   foreach net_name $kept_nets {
     unset_dont_touch [get_nets $net_name]
@@ -102,6 +123,8 @@ if {$::env(ECO_TCL) ne ""} {
     append repair_error " hold: $message"
     puts "WARNING: hold repair stopped: $message"
   }
+  rename design_is_routed ""
+  rename eco_design_is_routed design_is_routed
 }
 set new_cells [assign_new_cells]
 set supplies [connect_supplies]
