@@ -80,6 +80,16 @@ if {$::env(ECO_TCL) ne ""} {
     puts "WARNING: design repair stopped: $message"
   }
   set_case_analysis 0 [get_ports scan_en]
+  # Under the placement source the incremental global route does not route a changed net
+  # until the incremental route ends, and merging two unrouted nets (a removed buffer) then
+  # finds no route at the pin: on run r25's layout the setup repair stopped with GRT-0703 at
+  # its first move, after the slew repair's 65 buffers. The nets changed so far are routed
+  # here, and again before each further round of the setup repair.
+  proc eco_route_changed {} {
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+  }
+  eco_route_changed
   # RSZ-0074 names a net whose tree the repair could not build: on r23's layout _39798_,
   # _87288_ and net8607 (a route to 1 of 2, 1 of 3 and 1 of 21 pins), each with a load in
   # its driver's own routing cell. The same three came back with the placement global-routed
@@ -91,12 +101,18 @@ if {$::env(ECO_TCL) ne ""} {
   # error.
   set kept_nets {}
   set buffering {}
+  set grt_rounds 0
   for {set round 0} {$round < 10} {incr round} {
     utl::teeStringBegin
     set failed [catch {repair_timing -setup -setup_margin 0 {*}$buffering} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
       break
+    }
+    if {[string match "*GRT-0703*" $output] && [incr grt_rounds] <= 3} {
+      puts "eco: GRT-0703 in the setup repair, the changed nets routed and the repair run again"
+      eco_route_changed
+      continue
     }
     if {$buffering eq "" && [regexp {RSZ-0074\] .* and net '([^']+)'} $output -> net_name]} {
       if {[lsearch -exact $kept_nets $net_name] < 0} {
