@@ -142,6 +142,33 @@ if {$::env(ECO_TCL) ne ""} {
   rename design_is_routed ""
   rename eco_design_is_routed design_is_routed
 }
+
+# CELLS LEFT UNCONNECTED
+# A move that an error stops part way can leave its cell with none of its signal pins
+# connected: on run r25, GRT-0703 left hold19110 and wire16837 so, and sign-off's structure
+# check failed on their undriven inputs. Such cells are deleted before legalization.
+set orphans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set signal_pins 0
+  set connected 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    incr signal_pins
+    if {[$iterm getNet] ne "NULL"} {
+      incr connected
+    }
+  }
+  if {$signal_pins > 0 && $connected == 0} {
+    lappend orphans [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "eco: [llength $orphans] cells with no signal pin connected deleted: $orphans"
 set new_cells [assign_new_cells]
 set supplies [connect_supplies]
 
@@ -220,6 +247,7 @@ puts $handle [list set eco_edits [llength $changed]]
 puts $handle [list set eco_edit_name [expr {$::env(ECO_TCL) eq "" ? "timing repair" : [file tail $::env(ECO_TCL)]}]]
 puts $handle [list set eco_repair_error $repair_error]
 puts $handle [list set eco_kept_nets $kept_nets]
+puts $handle [list set eco_orphans $orphans]
 puts $handle [list set eco_moved [llength $moved]]
 puts $handle [list set eco_rerouted [dict size $rerouted]]
 puts $handle [list set eco_new_cells $new_cells]

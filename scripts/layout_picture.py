@@ -108,6 +108,8 @@ def text_mask(text, vertical=False):
 
 def draw_text(image, text, left, top, colour, vertical=False):
     mask = text_mask(text, vertical)
+    # Text that runs past the picture's edge is cut there.
+    mask = mask[:max(0, image.shape[0] - top), :max(0, image.shape[1] - left)]
     image[top:top + mask.shape[0], left:left + mask.shape[1]][mask] = colour
 
 
