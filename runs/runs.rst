@@ -404,3 +404,48 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - not run
      - synthesis 14,046.3 um2 (h6) and 14,058.0 um2 (h7), r24 14,021.1 um2
      - Run r24 and the ECO
+   * - irb, own-ir
+     - r24's final database; irb with the M8 bridges of ``b354327`` added in a session of our own, sign-off's IR
+       check alone; own-ir the own analysis of ``b354327`` (pad squares) on r24's database as it was
+     - IR drop
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - irb: ``VSS`` 2.50% and ``VDD_ENG`` 2.41%, both at tag macro 0 (r24: 5.50% and 2.41%); own-ir: ``VSS``
+       40.23 mV (5.75%) on the east arm at 1.25 times
+     - Run r25
+   * - e5a, e5b
+     - r24's routed database and SPEF; the ECO of ``61e2994`` without (e5a, ``THREADS=4``) and with (e5b, 3) its
+       slew repair
+     - ECO edit session; e5b's route stopped in its second session for memory
+     - -44.7 before, +0.96 on the repair's own estimate, no RSZ-0074
+     - not read
+     - -7.2 before, +10.0 on the estimate
+     - not run
+     - e5b's first route session ended on DRT-1231 (171 at 40% of iteration 0)
+     - e5b: 84 slew buffers, 5 setup buffers, 256 hold buffers
+     - Run r25
+   * - r25
+     - ``make signoff THREADS=12`` in a fresh clone: stages to the detailed route at ``61e2994``, ECO, final stage
+       and sign-off at ``c59650d`` (two invocations, see the record)
+     - sign-off
+     - -13.4 after the tree, -27.8 at global route, -45.1 before the ECO, -8.4 after it (flow's report); +0.9 at sign-off
+     - -0.039 after the tree, -0.134 at global route, -0.041 after the ECO; 0 at sign-off
+     - +8.3 after the tree, -6.0 at global route, +8.4 after the ECO; +0.013 at sign-off (FF)
+     - 0
+     - detailed route 54,769, 7,760, 5,923, 210, 18, 1, 1 and 0 after iterations 0 to 7; the ECO's route 3,372,
+       174, 99, 2, 2 and 0 in its third session; sign-off routing, DRC and LVS pass
+     - utilization 52.53% after the detailed route; 529 cells changed or added by the ECO
+     - Run r25
+   * - e6
+     - r25's ECO database as the routed input of a second ECO pass (``c59650d``), ``THREADS=3``
+     - ECO, through its route
+     - -8.4 before, +0.9 on the repair's estimate, -2.1 after its route
+     - not read
+     - +8.4 before, +10.0 after
+     - not run
+     - one route session, 211, 18, 7 and 0
+     - 17 cells changed or added
+     - Run r25
