@@ -374,22 +374,30 @@ Power grid
 ----------
 
 Each domain has its own grid of M8 and M9 straps over the M1 and M2 rails, ``VDD`` over the L and ``VDD_ENG`` over
-the engine, and the ``VSS`` straps of both are joined in metal. The bumps sit on a 50 um array over the die. The two
+the engine, and the ``VSS`` straps of both are joined in metal. pdngen lays each region's straps from that region's own
+edges, so the horizontal straps of neighbouring regions end at heights up to 0.4 um apart. The flow bridges such ends
+on M8, which carries no signal wire: ``VSS`` from the engine's east rectangle into the east arm and from the engine
+into the corner block, and both engine nets between the engine's two rectangles. Before these bridges the east arm's
+``VSS`` reached a bump only along the arm's one M9 strap and the south arm, and sign-off read 38.5 mV (5.5%) all along
+the arm on run r24's layout. The bumps sit on a 50 um array over the die. The two
 bump sites nearest the L are ``VDD`` and the others alternate ``VDD_ENG`` and ``VSS``. The flow writes each bump's feed
 points on the M9 straps under its pad to ``build/a2a_pull/reports/bumps.tsv``, and ``make power-sources`` turns them
 into sign-off's power sources. In the trial placed run of the 256-tag build, the base macro stood 9.2 um from the
 nearer ``VDD`` bump, inside the 60 um that its drop allows.
 
 The drop limit is 3% per rail at 1.25 times full-rate placement power. Static drop scales with current, so at the
-workload's power it is 3% / 1.25 = 2.4%, the figure that sign-off judges. The macros count 2 mW each and the staging
-macros 4 mW, as the kit gives no power for them.
+workload's power it is 3% / 1.25 = 2.4%, the figure that sign-off judges. The requirements count the macros at 2 mW
+each and the staging macros at 4 mW. The kit's Liberty views of the macros do carry internal power, and sign-off adds
+the requirements' figure to it (its ``macro_mw``), so it charges each macro 4.1 to 6.5 mW under the workload, 52.7 mW
+in all on run r24 against the requirements' 28 mW. The own analysis counts the requirements' figures alone.
 
 Both ``VDD`` bumps sit at the south end of the L, so the north end of the 8.1 um east arm is fed along the whole arm.
 pdngen leaves one ``VDD`` strap of M9 along it, and the project's own drop analysis of an earlier placed database
 (256 tags, a 1.6 um strap) read 6.6% at the arm's north end at 1.25 times full-rate power. The flow widens that strap
 as far as the 1.0 um spacing of wide M9 wires from the ``VSS`` straps on either side allows, which took the earlier
 database's strap to 5.7 um and its drop to 2.5%. In the present floorplan the strap goes from 0.8 to 4.9 um. ``make check-ir`` repeats it on the final database (``scripts/ir_drop.tcl``, OpenROAD's PDNSim with the
-bench's full-load activity, the macro estimates above and each bump's feed points as sources).
+bench's full-load activity, the macro estimates above and each bump's 16 um pad as a source, of which PDNSim takes
+the part on the net's M9 straps).
 
 Test
 ----

@@ -553,7 +553,8 @@ The check fails on any of these, on a bench failure, and when the bench does not
 2 us after its first failure.
 
 We ran the check of commit ``327e6dc`` on run r14's final database (commit ``462bf3a``), read only, on one core. It
-passed. ``make signoff`` of run r24 ran the same check on its final database, where it passed again.
+passed. ``make signoff`` of runs r24 and r25 ran the same check on their final databases, where it passed again, and its
+four fault cases failed as intended (run r25: 109,279 cells, 105,066 of them on the engine supply, 855 clamps).
 
 .. list-table::
    :header-rows: 1

@@ -6,9 +6,9 @@ the DMA engine at one beat per cycle, and posts a 32-bit completion per peer. It
 with ten SRAM macros (`TAGS` = 128) and a switchable engine supply. The register port, the base table, the power
 sequencer, the credit counter and the output clamps stay on the always-on supply.
 
-![Layout of run r24](runs/r24-layout.png)
+![Layout of run r25](runs/r25-layout.png)
 
-Run r24's final database (`make signoff`, ECO and final stage at commit `f4f564a`), drawn by `make layout-picture`
+Run r25's final database (`make signoff`, ECO and final stage at commit `c59650d`), drawn by `make layout-picture`
 with `scripts/layout_picture.py`. The engine domain `PD_ENG` (blue edge) holds the staging banks at its north-west and
 north-east corners with the stage buffer's cells between them, among them the sideband register file in its two
 regular arrays (green bands), the tag macro west and the cursor and byte-count row south centre. The always-on L of
@@ -19,51 +19,49 @@ the ports: responses west, DMA writes east, and the register port, requests, com
 
 ## Status
 
-The design is not signed off. Run r24 is the latest `make signoff` (record "Run r24 and the ECO" in `runs/`): a
-fresh clone with an empty build folder, `make signoff THREADS=12`, with the stages up to the detailed route run from
-commit `b22e632` and the ECO, final stage and sign-off from `f4f564a`, pulled into the same clone as the ECO was
-fixed (four invocations; no stage before the ECO ran twice). Its detailed router converged in its own iterations
-(0 violations after iteration 5), and the sign-off command read, in every mode:
+The design is not signed off. Run r25 is the latest `make signoff` (record "Run r25" in `runs/`): a fresh clone with
+an empty build folder, `make signoff THREADS=12`, with the stages up to the detailed route run from commit `61e2994`
+and the ECO, final stage and sign-off from `c59650d`, pulled into the same clone after the first ECO stopped (two
+invocations; the two commits differ only in `flow/eco.tcl`, and no stage before the ECO ran twice). Its detailed
+router converged (0 violations after iteration 7), the ECO's route ended at 0, and the sign-off command's verdict was
+`SIGNOFF FAIL` with 23 checks passed:
 
-- passed: routing (0 shorts, 0 rule violations, 0 open nets), DRC (0 judged markers), LVS (0 shorts, 0 opens),
-  clocks (slew 42.1 ps at TT, port-register spread 34.9 ps), hold, port buffers, power, bench, gate-level
-  simulation, the RTL and equivalence checks, mutants and coverage, and 20 checks in all;
-- open: setup -11.2 ps at SS in `func` and `eng_off` (26 endpoints, 0.148 ns in all), slew over 0.32 ns on 210
-  pins (160 of them scan-enable pins), and static IR drop 2.97% on `VDD_ENG` and 5.76% on `VSS` against 2.4%.
+- passed: setup and hold in every mode at every corner (setup +0.9 ps at SS in `func` and `eng_off`, hold +0.01 ps
+  at FF), routing (0 shorts, 0 rule violations, 0 open nets), DRC (0 judged markers), LVS (0 shorts, 0 opens), clocks
+  (slew 42.9 ps at TT, port-register spread 31.5 ps), power, bench, gate-level simulation, the RTL and equivalence
+  checks, mutants and coverage;
+- failed: `structure`, on two cells with undriven inputs that the ECO's repair left unconnected; and `slack`, only
+  because its pending row stood with nothing failing under it (the row is now removed);
+- open: slew over 0.32 ns on 75 pins, nearly all on one scan-enable net that the ECO's slew repair made, and static
+  IR drop 2.41% on `VDD_ENG` and 2.50% on `VSS` against 2.4%, each at the supply pin of tag macro 0 alone.
 
-Its verdict line read `SIGNOFF FAIL`, because the routing, DRC, LVS and clocks rows of `signoff/pending` still stood
-with nothing failing under them; they are taken off with the record. Every own check passed. Since r14, the last
-whole run before it, these changes made the difference:
+Every own check passed, among them the own IR drop analysis (2.01% at 1.25 times full-rate power against 3%), and
+every fault case failed as intended. Since r24 these changes made the difference:
 
-- the stage buffer's sideband register file is placed as two regular arrays (`9560c51`), which let the detailed
-  router converge, where it had not on any earlier layout;
-- the ECO extracts the layout in a session of its own and writes its databases before any extraction (`f58f0de`):
-  the extractor had dropped the router's patches from the ECO and final databases of runs r10 and r14 (about
-  190,000 of them on r23's layout), the likely source of r14's V1 enclosure markers; a net whose pin the router finds no
-  access point for is routed again (`ca8a4f9`), and the GDS step passes the router's patches to KLayout
-  (`f4f564a`);
-- port buffers, gate copies by group and the engine reset copies (runs r15 to r20) were in a whole run for the
-  first time.
+- setup: the ECO's repair keeps the placement estimate as its parasitics source (`61e2994`), so it no longer builds
+  buffer trees from the global route and no longer stops with RSZ-0074; the repair went from -45.1 to -1.1 ps on its
+  own estimate, and sign-off read +0.9 ps (r24: -11.2 ps);
+- IR drop: M8 bridges join the east arm's `VSS` to the engine's (`b354327`), which took the arm from 38.5 mV to at most
+  10.3 mV; the own analysis now feeds each bump at its pad, where it had fed the arm from outside any pad and read no
+  drop there;
+- slew: the scan-enable nets are repaired again after the clock gate copies (`9d16fa5`), which removed r24's 161
+  scan-enable pins at the copies.
 
 Open, with what limits each:
 
-- Setup: the ECO's setup repair stops with RSZ-0074 on nets with a load in their driver's own routing cell, so the
-  last -9 to -11 ps paths are not repaired. Before the ECO the worst were the `dma_ready` paths to the output
-  stage's clock gates (-44.7 ps); a trial with a kit selection cell at each gate (h7, not merged) took them out of
-  the worst paths after the tree and at the global route.
-- Slew: the scan enable's net, which the flow's repair sees under the `func` constraints with `scan_en` held at 0
-  (the likely cause, not yet traced).
-- IR drop: sign-off fed each bump at one point a strap, where the own analysis feeds the whole pad; `dae110c`
-  tiles the straps under each pad with feed points, which took r24's layout to 2.41% on `VDD_ENG` and 5.50% on
-  `VSS` (sign-off's IR check alone). Sign-off also counts the macros at their Liberty power, 52.7 mW, where the
-  requirements count 28 mW; the east-edge `VSS` drop is not traced further yet.
-- The ECO's route left 60 router violations after its retry in the same session, which sign-off's routing, DRC and
-  LVS did not find. In a new session the same database routed clean, and `4b7f144` routes again in a new session, which
-  took r24's ECO database to 0 router violations (trial e4); not yet in a whole run.
+- Structure: GRT-0703 stopped two buffer removals part way in the ECO's setup repair (`c59650d` repeats the repair
+  after it) and left `hold19110` and `wire16837` with no signal pin connected. `5d2caba` deletes such cells in the ECO;
+  it finds exactly these two on r25's final database. Not yet in a whole run.
+- Slew: the ECO's slew repair drove a scan-enable net of 61 loads from a buffer that joined `PD_AON` and stands in the
+  south arm's top row, up to 50 um from its loads (0.508 ns). Not yet fixed.
+- IR drop: a `tool:` row. Sign-off can only add the requirements' macro power to the power that the macros' Liberty
+  views already carry, so it charges tag macro 0 with 6.1 mW where the requirements count 2 mW (52.7 mW against 28 mW
+  for the ten macros). Both misses are at that macro's pin alone. The own IR check, which counts the macros as the
+  requirements do, stands in for this item: 2.01% at 1.25 times full-rate power on r25's layout.
+- Hold at the fast corner passes by 0.01 ps (`scan_in[2]` to a tag-table scan input). It passes, with no margin.
 
-`make handoff` builds the views for chip integration (integration notes, which still give r14's figures). On r24's
-final database it wrote 25 files in 15 minutes, and the black-box test of the LEF and slow Liberty came within 0.39
-ps of the flat timing. Release 1.0 has not been made, since no commit has signed off.
+`make handoff` builds the views for chip integration (integration notes, which still give r14's figures). Release 1.0
+has not been made, since no commit has signed off.
 
 The table gives each target against the latest measured figure and the run that made it. Open items stand in
 `signoff/pending` with their figures, and the runs are in `runs/`.
@@ -74,31 +72,31 @@ a reason from a report, a review row or a failing test. The engine reset copies 
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Bench on RTL | every run passes | 16 of 16 items | run r24, sign-off `bench` |
-| Placement rate | at least 0.99 beat per cycle | 1.0 | run r24, `bench_beats_per_cycle` |
-| Read interval | at most 2 cycles | 2.0 | run r24, `bench_read_interval_cycles` |
-| Tag reuse latency | at most 9 cycles | 4 | run r24, `bench_tag_reuse_cycles` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (1 more proved equivalent), 17 of 20 | run r24, sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.46% and 98.65% | run r24, sign-off `coverage`; in CI |
+| Bench on RTL | every run passes | 16 of 16 items | run r25, sign-off `bench` |
+| Placement rate | at least 0.99 beat per cycle | 1.0 | run r25, `bench_beats_per_cycle` |
+| Read interval | at most 2 cycles | 2.0 | run r25, `bench_read_interval_cycles` |
+| Tag reuse latency | at most 9 cycles | 4 | run r25, `bench_tag_reuse_cycles` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (1 more proved equivalent), 17 of 20 | run r25, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.46% and 98.65% | run r25, sign-off `coverage`; in CI |
 | Murphi models | no error, no deadlock | 38,147 and 379,108 states, no error | `make model`, commit `bfc0d7d` |
-| `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | +0.9 ps (TNS 0) | run r24, detailed placement |
-| `clk` setup and hold after the clock tree (flow's own timing) | no negative slack | setup -6.2 ps (TNS -6.5 ps, slow), hold +6.6 ps (fast) | run r24, tree stage |
-| Global route | no overflow | 0; setup -29.7 ps (TNS -197.6 ps), hold -6.4 ps after the stage's repair, which the ECO repairs after routing | run r24 |
-| `clk` and `reg_clk` setup and hold at sign-off, every mode | no negative slack | setup -11.2 ps at SS in `func` and `eng_off` (26 of 49,636 endpoints, 0.148 ns in all), hold passes (+2.2 ps) | run r24, `make signoff` (ECO at `f4f564a`) |
-| RTL match | every register and output proved | 839 of 839 outputs and 23,664 of 23,665 registers proved, 0 differences in 64 random runs of 20,000 cycles | run r24, sign-off `rtl` |
-| SLVT share | at most 25% of cells | 0.4% of 109,095 cells | run r24, `make check-slvt-final` |
-| Utilization | 53% on the final layout | 52.6% (window 52.5 to 53.5%) | run r24, `make check-floorplan-final` |
+| `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | +0.9 ps (TNS 0) | run r25, detailed placement |
+| `clk` setup and hold after the clock tree (flow's own timing) | no negative slack | setup -13.4 ps (TNS -38.5 ps, slow), hold +8.3 ps (fast) | run r25, tree stage |
+| Global route | no overflow | 0; setup -27.8 ps (TNS -134.0 ps), hold -6.0 ps after the stage's repair, which the ECO repairs after routing | run r25 |
+| `clk` and `reg_clk` setup and hold at sign-off, every mode | no negative slack | passes: setup +0.9 ps at SS in `func` and `eng_off`, hold +0.01 ps at FF (`scan_in[2]` to a tag-table scan input); the flow's own final report read -8.4 ps on `dma_ready` paths, whose budget it counts from a reference register clock arrival of 693.1 ps, where sign-off's mean clock arrival is 637.0 ps | run r25, `make signoff` (ECO at `c59650d`) |
+| RTL match | every register and output proved | 839 of 839 outputs and 23,664 of 23,665 registers proved, 0 differences in 64 random runs of 20,000 cycles | run r25, sign-off `rtl` |
+| SLVT share | at most 25% of cells | 0.5% of 109,269 cells | run r25, `make check-slvt-final` |
+| Utilization | 53% on the final layout | 52.6% (window 52.5 to 53.5%) | run r25, `make check-floorplan-final` |
 | Outline | height 1.2 times width | 1.2000 (211.95 x 254.34 um die) | run r14, floorplan check |
 | Die area | at most 53,910 um2 (frozen with the RTL) | 53,907 um2, fixed in the floorplan from `aadbc5f` | floorplan of run r19 and of CI at `0d0440f` |
-| Clock slew at the typical corner | at most 60 ps at register clock pins | 42.1 ps (0 of 23,654 pins over), port-register spread 34.9 ps against 55.6 ps, every mode | run r24, sign-off `clocks` |
+| Clock slew at the typical corner | at most 60 ps at register clock pins | 42.9 ps (0 of 23,654 pins over), port-register spread 31.5 ps against 55.6 ps, every mode | run r25, sign-off `clocks` |
 | Synthesis reproducibility | the same netlist from the same commit | five syntheses at 1, 2 and 8 threads, one sha256; `make check-synth-repro` in CI | record "Synthesis reproducibility", `2dc6202` |
-| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `f58f0de` (2,330 s), `dae110c` (2,666 s) and `4b7f144` (2,688 s), each pinned beside other runs and not timed for the aim | `.ci/run` in a clean clone of `f1ebef6` |
-| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r24: `VDD` 1.39%, `VDD_ENG` 2.97%, `VSS` 5.76%, fed at one point a strap under each pad (LVS clean); own check at 1.25 times: 1.82% (`VDD`), 1.62% (`VDD_ENG`), 1.84% (`VSS`) | run r24, `make signoff` |
-| Idle standard-cell power | at most 15% of full load | 2.1% (0.875 of 41.678 mW, typical, extracted) | run r24, `make signoff` |
-| Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes: 0 unknown outputs and always-on inputs, 24 bases read back, 8 descriptors and 272 beats against the reference model over 6 rail cycles, credits of 3 dropped descriptors given back | check of `327e6dc` on run r14's final database (the `make signoff` of r14 ran the earlier check: 18 bases) |
-| Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the final netlists | run r24, `make signoff` |
-| Scan shift | every chain delivers its pattern | 18 of 18 chains on the final netlist | run r24, `make signoff` |
-| DRC, LVS, routing, antennas | clean | sign-off on r24: routing 0 shorts, 0 rule violations, 0 of 109,212 nets open; DRC 0 judged markers (deck on 115 of 572 windows); LVS 0 shorts, 0 opens; every database shape in the GDS; antennas not applicable (the kit has no antenna rules); the detailed router converged (0 after iteration 5) and the ECO's route left 60 router violations, which sign-off did not find | run r24 |
+| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs and not timed for the aim | `.ci/run` in a clean clone of `f1ebef6` |
+| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r25: `VDD` 1.21%, `VDD_ENG` 2.41%, `VSS` 2.50%, both misses at tag macro 0, which sign-off charges 6.1 mW (open, `tool:` row); own check at 1.25 times, macros as the requirements count them: 1.94% (`VDD`), 1.81% (`VDD_ENG`), 2.01% (`VSS`) | run r25, `make signoff` |
+| Idle standard-cell power | at most 15% of full load | 2.1% (0.876 of 41.728 mW, typical, extracted) | run r25, `make signoff` |
+| Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes, with its four fault cases failing as intended | run r25, `make signoff`; figures of the check on r14 and r24 in the verification plan |
+| Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the final netlists | run r25, `make signoff` |
+| Scan shift | every chain delivers its pattern | 18 of 18 chains on the final netlist | run r25, `make signoff` |
+| DRC, LVS, routing, antennas | clean | sign-off on r25: routing 0 shorts, 0 rule violations, 0 of 109,386 nets open; DRC 0 judged markers (deck on 115 of 572 windows); LVS 0 shorts, 0 opens; antennas not applicable (the kit has no antenna rules); the detailed router converged (0 after iteration 7) and the ECO's route ended at 0 | run r25 |
 
 ## Layout of the repository
 
