@@ -6,9 +6,11 @@ notes are for the chip that instantiates it. The interface specification is the 
 registers. This page gives what the surrounding logic, the package and the top-level flow must provide, and how the
 hand-off views are used.
 
-Unless a figure names another run, it comes from run r14 (commit ``462bf3a``, ``make signoff`` from an empty build),
-read by ``make handoff`` on r14's final database. The final run will refresh every figure here. The constraints and
-the UPF have not changed since r14.
+The bumps, the static drop and the clock insertion figures come from run r25 (``make signoff`` with its ECO, final
+stage and sign-off at commit ``c59650d``, record "Run r25"), read by ``make handoff`` on r25's final database. Unless a
+figure names another run, the others still come from run r14 (commit ``462bf3a``), and the final run will refresh
+them. The constraints and the UPF have not changed since r14. Run r25 is not signed off: its sign-off left the
+structure, slew and IR drop checks open (README, section Status).
 
 Hand-off views
 --------------
@@ -113,20 +115,29 @@ net under its pad, and those feed points are sign-off's power sources.
 
    * - Rail
      - Bumps
-     - Feed points on M9
-     - Static drop in r14 (sign-off, limit 2.4%)
+     - Sign-off's feed points on M9
+     - Static drop in r25 (sign-off, limit 2.4%)
+     - Own analysis in r25 (1.25 times full-rate power, limit 3%)
    * - ``VDD``
      - 2
-     - 6
-     - 1.20%
+     - 39
+     - 1.21%
+     - 1.94%
    * - ``VDD_ENG``
      - 9
-     - 25
-     - 2.89% (open)
+     - 281
+     - 2.41% (open, at tag macro 0)
+     - 1.81%
    * - ``VSS``
      - 9
-     - 31
-     - 5.39% (open)
+     - 245
+     - 2.50% (open, at tag macro 0)
+     - 2.01%
+
+Sign-off's feed points tile every strap of the bump's net under its 16 um pad, and the own analysis feeds each pad
+whole. Sign-off charges each macro its Liberty power plus the requirements' estimate (6.1 mW for tag macro 0), the
+own analysis the requirements' estimate alone (2 mW a macro, 4 mW a staging macro); both misses are at tag macro 0's
+supply pin alone (record "Run r25").
 
 Power domains and sequencing
 ----------------------------
@@ -167,26 +178,28 @@ the clock edge at the port, which the SDC drives through a ``BUFx4_ASAP7_75t_R``
 and late arrival under the SDC's 5% derates, as sign-off takes it. Skew is the spread of these arrivals over the
 branch. The earliest early and the latest late arrival bound the insertion delay for hold and setup.
 
-.. csv-table:: Insertion delay and skew in run r14 (ps)
+.. csv-table:: Insertion delay and skew in run r25 (ps)
    :header: "Corner", "Clock, branch", "Sinks", "Min", "Mean", "Max", "Skew", "Earliest early", "Latest late"
 
-   slow, "``clk``, ungated", "193", 612.9, 626.5, 644.0, 31.1, 576.6, 681.9
-   slow, "``clk``, gated", "23,232", 576.9, 614.4, 650.4, 73.5, 538.5, 693.4
-   slow, "``clk``, SRAM clock pins", "10", 544.9, 613.9, 637.4, 92.5, 512.1, 674.5
-   slow, "``reg_clk``", "145", 123.6, 127.1, 129.5, 6.0, 114.6, 139.2
-   typical, "``clk``, ungated", "193", 451.8, 463.1, 478.5, 26.7, 425.4, 506.3
-   typical, "``clk``, gated", "23,232", 423.2, 449.2, 484.3, 61.1, 395.3, 515.5
-   typical, "``clk``, SRAM clock pins", "10", 405.4, 448.3, 470.1, 64.7, 381.2, 497.1
-   typical, "``reg_clk``", "145", 85.8, 89.2, 91.5, 5.7, 79.6, 98.3
-   fast, "``clk``, ungated", "193", 361.6, 371.7, 385.6, 24.0, 340.7, 407.9
-   fast, "``clk``, gated", "23,232", 336.7, 358.0, 393.9, 57.2, 315.9, 419.0
-   fast, "``clk``, SRAM clock pins", "10", 329.0, 357.5, 376.8, 47.8, 309.5, 398.3
-   fast, "``reg_clk``", "145", 65.9, 69.3, 71.5, 5.7, 61.2, 76.7
+   slow, "``clk``, ungated", "193", 609.5, 617.2, 630.2, 20.7, 573.4, 667.5
+   slow, "``clk``, gated", "23,316", 588.9, 637.1, 676.6, 87.7, 550.2, 720.2
+   slow, "``clk``, SRAM clock pins", "10", 566.3, 644.6, 701.1, 134.8, 532.9, 743.4
+   slow, "``reg_clk``", "145", 127.4, 129.1, 130.6, 3.2, 118.1, 140.2
+   typical, "``clk``, ungated", "193", 449.5, 455.6, 466.6, 17.1, 423.2, 494.0
+   typical, "``clk``, gated", "23,316", 432.0, 466.1, 495.8, 63.8, 404.1, 527.4
+   typical, "``clk``, SRAM clock pins", "10", 415.9, 469.2, 511.6, 95.7, 391.4, 542.4
+   typical, "``reg_clk``", "145", 89.3, 90.9, 92.2, 2.9, 82.8, 99.0
+   fast, "``clk``, ungated", "193", 359.8, 365.0, 375.0, 15.1, 338.9, 396.7
+   fast, "``clk``, gated", "23,316", 343.9, 371.1, 394.9, 51.0, 322.7, 419.6
+   fast, "``clk``, SRAM clock pins", "10", 333.4, 372.1, 406.4, 73.0, 313.8, 430.8
+   fast, "``reg_clk``", "145", 69.1, 70.8, 72.0, 2.9, 64.3, 77.2
 
-The SRAM clock pins form their own row (the base table's on the ungated branch, the others behind the root gate),
-and ``clock_insertion.tsv`` lists each of them. Over the 23,425 ``clk`` registers the mean arrival is 614.5, 449.3
-and 358.1 ps at the slow, typical and fast corners, and over the ``reg_clk`` registers 127.1, 89.2 and 69.3 ps, equal
-to sign-off's mean clock arrival of r14 to 0.1 ps.
+Run r25's ``make handoff`` read these with ``scripts/clock_insertion.tcl`` on the final database at each corner. The
+SRAM clock pins form their own row (the base table's on the ungated branch, the others behind the root gate), and
+``clock_insertion.tsv`` lists each of them: at the slow corner from 566.3 ps (the tag macro's read clock) to 701.1 ps
+(staging bank 0 low). Over the 23,509 ``clk`` registers the mean arrival is 636.9, 466.0 and 371.0 ps at the slow,
+typical and fast corners, and over the ``reg_clk`` registers 129.1, 90.9 and 70.8 ps; sign-off's mean clock arrival of
+r25 reads 637.0, 466.0 and 371.0 ps, and 129.1, 90.9 and 70.8 ps.
 
 A chip register that talks to the block should be clocked near the block's mean arrival at that corner, because the
 port budgets count from it. In shift both clocks run at 100 MHz.

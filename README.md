@@ -60,8 +60,9 @@ Open, with what limits each:
   requirements do, stands in for this item: 2.01% at 1.25 times full-rate power on r25's layout.
 - Hold at the fast corner passes by 0.01 ps (`scan_in[2]` to a tag-table scan input). It passes, with no margin.
 
-`make handoff` builds the views for chip integration (integration notes, which still give r14's figures). Release 1.0
-has not been made, since no commit has signed off.
+`make handoff` builds the views for chip integration. On r25's final database it wrote 25 files; the integration
+notes give r25's bumps, static drop and clock insertion figures and still r14's for the rest. Release 1.0 has not been
+made, since no commit has signed off (`doc/release.rst`).
 
 The table gives each target against the latest measured figure and the run that made it. Open items stand in
 `signoff/pending` with their figures, and the runs are in `runs/`.
@@ -110,7 +111,7 @@ a reason from a report, a review row or a failing test. The engine reset copies 
 | `flow/`, `mk/` | the Yosys and OpenROAD scripts, one per stage, and the make fragments that drive them |
 | `scripts/`, `tests/` | the project's own checks and their test cases |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
-| `doc/` | the design plan, the interface specification, integration notes, the review table, model checking and the test plan |
+| `doc/` | the design plan, the interface specification, integration notes, the review table, model checking, the test plan and the release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
