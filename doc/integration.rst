@@ -363,7 +363,10 @@ the input setup arc.
    "``req_valid`` setup", 158.55, 161.01, 425.59, 427.98, 575.06, 576.91, 576.91
    "``req_valid`` hold", 846.61, 844.62, 613.95, 612.16, 480.90, 479.15, 479.15
 
-The check passes at each corner (``MODEL_CORNER=slow``, ``typical``, ``fast``), every arc within 2.5 ps. Without the
+On run r25's views the check passed at the slow corner, every arc within 0.38 ps (``crd_count[0]`` setup 1,544.90
+and hold -475.33 ps in both; ``req_valid`` setup 49.96 flat and 50.30 ps in the model, hold 919.22 and 918.84 ps),
+and its fault case failed; the typical and fast corners were not run on r25. On r14's views the check passes at each
+corner (``MODEL_CORNER=slow``, ``typical``, ``fast``), every arc within 2.5 ps. Without the
 early model its ``req_valid`` hold read 945.28, 682.85 and 531.90 ps, 98.7, 68.9 and 51.0 ps optimistic. The fault
 case, the fast models against the slow flat figures, fails on all four arcs, as it must.
 

@@ -329,6 +329,17 @@ took it to 0 violations in one session (211 / 18 / 7 / 0), and the extraction re
 3,234 s. So a pass closes about two thirds of what its estimate promises. A setup margin in the ECO's repair, or a
 second pass in the flow, is the next step; neither is in the flow yet, and sign-off did not read e6.
 
+Hand-off
+~~~~~~~~
+
+``make -j2 handoff THREADS=4`` in r25's clone after its sign-off wrote 25 files (``MANIFEST.tsv`` names commit
+``c59650d`` with uncommitted changes: the clone's ``runs/signoff.csv``, which ``--record`` had rewritten). The clock
+insertion figures are in the integration notes; over the ``clk`` registers the script's mean arrival is 636.9, 466.0
+and 371.0 ps at the slow, typical and fast corners, where sign-off's mean clock arrival reads 637.0, 466.0 and
+371.0 ps. ``make check-handoff-model`` passed at the slow corner, every arc within 0.38 ps of flat timing
+(``crd_count[0]`` setup 1,544.90 and hold -475.33 ps, equal; ``req_valid`` setup 49.96 flat against 50.30 ps, hold
+919.22 against 918.84 ps), and its fault case (the fast view read as the slow one) failed as intended.
+
 What remains open
 ~~~~~~~~~~~~~~~~~
 
