@@ -112,7 +112,7 @@ seconds since the run began:
    * - Check
      - Result on r8's layout
    * - lock, rebuilt, frozen
-     - N/A (the work tree has no ``../shared/lock``; nothing is listed to rebuild or freeze)
+     - N/A (the lock check had no locked limits to compare against in that work tree; nothing is listed to rebuild or freeze)
    * - size, bench (16 of 16), design, coverage, mutants
      - pass
    * - structure, antenna, equiv, crossings, placement, gatesim, grid, power, parasitics, corners, constrained,
