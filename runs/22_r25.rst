@@ -304,9 +304,11 @@ finds exactly these two, and on r24's none. It has not been through a whole run.
 The slew misses sit almost all on one net, ``net19974`` (a session of our own on ``final.odb`` with the flow's slow
 libraries and ``final.spef``, which also read 75 pins over): its driver ``wire19974``, a BUFx24 that the ECO's slew
 repair added to a scan-enable net, joined ``PD_AON`` and stands in the south arm's top row at (156.2, 24.8) um,
-driving 61 loads up to 50 um north and east (81 fF), among them the buffer ``load_slew16787`` on the east arm. The
-repair estimated it at the place where it put the buffer; where the buffer then went, and why, is the next thing to
-trace. r24's scan-enable misses at the output-stage gate copies are not among r25's.
+driving 61 loads up to 50 um north and east (81 fF), among them the buffer ``load_slew16787`` on the east arm. A new
+cell joins ``PD_ENG`` only when every load it serves is in the engine (``new_cell_domain`` in ``flow/common.tcl``), and
+``wire19974`` serves ``load_slew16787``, which stands in ``PD_AON``, besides 59 engine pins; so it joined ``PD_AON``,
+and the legalizer keeps such a cell in always-on rows. Where the repair had first put it was not read. A net of the
+scan enable that serves both domains from one buffer is the pattern to remove. r24's scan-enable misses at the output-stage gate copies are not among r25's.
 
 The IR misses are both at the supply pin of tag macro 0 (the next pins read 13.5 mV on ``VDD_ENG`` and 16.6 mV on
 ``VSS``). Sign-off charges that macro 4.12 mW of Liberty power plus the requirements' 2 mW; the requirements count it at
