@@ -363,10 +363,17 @@ the input setup arc.
    "``req_valid`` setup", 158.55, 161.01, 425.59, 427.98, 575.06, 576.91, 576.91
    "``req_valid`` hold", 846.61, 844.62, 613.95, 612.16, 480.90, 479.15, 479.15
 
-On run r25's views the check passed at the slow corner, every arc within 0.38 ps (``crd_count[0]`` setup 1,544.90
-and hold -475.33 ps in both; ``req_valid`` setup 49.96 flat and 50.30 ps in the model, hold 919.22 and 918.84 ps),
-and its fault case failed; the typical and fast corners were not run on r25. On r14's views the check passes at each
-corner (``MODEL_CORNER=slow``, ``typical``, ``fast``), every arc within 2.5 ps. Without the
+.. csv-table:: Model check on r25's views, slack (ps)
+   :header: "Arc", "Slow, flat", "Slow, model", "Typical, flat", "Typical, model", "Fast, flat", "Fast, model"
+
+   "``crd_count[0]`` setup", 1544.90, 1544.90, 1441.13, 1441.13, 1381.55, 1381.55
+   "``crd_count[0]`` hold", -475.33, -475.33, -357.70, -357.70, -293.08, -293.08
+   "``req_valid`` setup", 49.96, 50.30, 349.38, 349.72, 518.88, 519.24
+   "``req_valid`` hold", 919.22, 918.84, 661.89, 661.51, 512.48, 512.09
+
+On r25's views the check passed at each corner, every arc within 0.39 ps, and its fault case failed at the slow
+corner. On r14's views (table above) it passed at each corner (``MODEL_CORNER=slow``, ``typical``, ``fast``), every
+arc within 2.5 ps. Without the
 early model its ``req_valid`` hold read 945.28, 682.85 and 531.90 ps, 98.7, 68.9 and 51.0 ps optimistic. The fault
 case, the fast models against the slow flat figures, fails on all four arcs, as it must.
 

@@ -340,7 +340,8 @@ insertion figures are in the integration notes; over the ``clk`` registers the s
 and 371.0 ps at the slow, typical and fast corners, where sign-off's mean clock arrival reads 637.0, 466.0 and
 371.0 ps. ``make check-handoff-model`` passed at the slow corner, every arc within 0.38 ps of flat timing
 (``crd_count[0]`` setup 1,544.90 and hold -475.33 ps, equal; ``req_valid`` setup 49.96 flat against 50.30 ps, hold
-919.22 against 918.84 ps), and its fault case (the fast view read as the slow one) failed as intended.
+919.22 against 918.84 ps), and its fault case (the fast view read as the slow one) failed as intended. At the
+typical and fast corners (``MODEL_CORNER``) it passed too, every arc within 0.39 ps.
 
 What remains open
 ~~~~~~~~~~~~~~~~~
