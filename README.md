@@ -59,6 +59,10 @@ Open, with what limits each:
   for the ten macros). Both misses are at that macro's pin alone. The own IR check, which counts the macros as the
   requirements do, stands in for this item: 2.01% at 1.25 times full-rate power on r25's layout.
 - Hold at the fast corner passes by 0.01 ps (`scan_in[2]` to a tag-table scan input). It passes, with no margin.
+- The ECO's estimate reads better than its routed layout: -1.1 ps estimated against -8.4 ps on the flow's own
+  extraction after the route in r25, and in trial e6, a second ECO pass on r25's result, +0.9 against -2.1 ps. The
+  flow's report and sign-off also differ on the `dma_ready` budget (above). A setup margin or a second pass in the
+  ECO is not yet in the flow.
 
 `make handoff` builds the views for chip integration. On r25's final database it wrote 25 files; the integration
 notes give r25's bumps, static drop and clock insertion figures and still r14's for the rest. Release 1.0 has not been
