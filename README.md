@@ -95,7 +95,7 @@ a reason from a report, a review row or a failing test. The engine reset copies 
 | Die area | at most 53,910 um2 (frozen with the RTL) | 53,907 um2, fixed in the floorplan from `aadbc5f` | floorplan of run r19 and of CI at `0d0440f` |
 | Clock slew at the typical corner | at most 60 ps at register clock pins | 42.9 ps (0 of 23,654 pins over), port-register spread 31.5 ps against 55.6 ps, every mode | run r25, sign-off `clocks` |
 | Synthesis reproducibility | the same netlist from the same commit | five syntheses at 1, 2 and 8 threads, one sha256; `make check-synth-repro` in CI | record "Synthesis reproducibility", `2dc6202` |
-| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs and not timed for the aim | `.ci/run` in a clean clone of `f1ebef6` |
+| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs, and of `6fe7a89` (1,557 s, 1,125 s of it in global placement, the machine otherwise idle) | `.ci/run` in clean clones of `f1ebef6` and `6fe7a89` |
 | Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r25: `VDD` 1.21%, `VDD_ENG` 2.41%, `VSS` 2.50%, both misses at tag macro 0, which sign-off charges 6.1 mW (open, `tool:` row); own check at 1.25 times, macros as the requirements count them: 1.94% (`VDD`), 1.81% (`VDD_ENG`), 2.01% (`VSS`) | run r25, `make signoff` |
 | Idle standard-cell power | at most 15% of full load | 2.1% (0.876 of 41.728 mW, typical, extracted) | run r25, `make signoff` |
 | Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes, with its four fault cases failing as intended | run r25, `make signoff`; figures of the check on r14 and r24 in the verification plan |
