@@ -52,9 +52,51 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set repair_error ""
 set kept_nets {}
 set split_buffers {}
+set vt_slack {}
+set grt_incremental [expr {$eco_tcl ne "" || $eco_pass != 2}]
 if {$eco_tcl ne ""} {
   global_route -start_incremental
   source $eco_tcl
+} elseif {$eco_pass == 2} {
+  # THRESHOLD-VOLTAGE SWAPS ON THE ROUTED LAYOUT
+  # The second pass only swaps cells for their faster threshold-voltage twins, which have the
+  # same outline and pin shapes, so that every wire stays and the router does not run. On run
+  # r28 a second pass with the whole repair swapped one load of net9170 (64 loads) from RVT to
+  # SLVT; the router took the net's wires up and routed it again, its wire delay to another
+  # load rose from 50.7 to 55.4 ps, and an endpoint that the pass had left at +2.5 ps read
+  # -3.6 ps at sign-off. The repair estimates the nets of a swapped cell from their
+  # placement, so after each round the layout's own SPEF is read again, which gives the slack
+  # that sign-off reads, and a further round runs while that slack is below zero.
+  # No incremental global route runs here: its end takes up the wires of every net on a
+  # swapped cell (trial p2 on r28's first-pass layout left the 18 nets of its four swapped
+  # cells without wires). The repair's session sees the design as unrouted, as in the first
+  # pass: with the detailed route as its parasitics source, its first swap ended the session
+  # in the global router's callback (trial v1 on the same layout). It aims 3 ps above zero;
+  # trial v0 went from -1.6 to +2.0 ps with two swaps at a 2 ps aim.
+  set vt_margin 3
+  rename design_is_routed eco_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    if {[catch {repair_timing -setup -setup_margin $vt_margin -sequence vt_swap -skip_pin_swap \
+        -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down} message]} {
+      set repair_error "setup: $message"
+      puts "WARNING: threshold-voltage repair stopped: $message"
+      break
+    }
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build_dir/${eco_name}_routed.spef
+    }
+    set exact [sta::worst_slack -corner slow -max]
+    lappend vt_slack [format %.1f $exact]
+    puts "eco: threshold-voltage round $round, setup WNS on the layout's own parasitics [format %.2f $exact] ps"
+    if {$exact >= 0} {
+      break
+    }
+  }
+  rename design_is_routed ""
+  rename eco_design_is_routed design_is_routed
 } else {
   # The repair estimates each net that it changes from its placement, and reads every other
   # net from the routed layout's SPEF, read again after the estimate. With the estimate left
@@ -249,16 +291,53 @@ check_placement -verbose
 
 # REROUTE
 # The wires of every net on a changed or moved cell are taken off, so that the detailed
-# router connects them afresh.
+# router connects them afresh. In the second pass, which runs no incremental global route, a
+# cell left in place whose new master has the same outline and the same pin and obstruction
+# shapes on the routing and cut layers (a swap between the RVT, LVT and SLVT twins, which
+# differ only in their implant layers) keeps its wires: on run r28 such a swap in the second
+# pass had the router route a net of 64 loads again, and its new route cost 4.7 ps on
+# another load. In the first pass the end of the incremental global route takes up the wires
+# of every net on a changed cell in any case.
+proc routing_shape {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shape [list [$mterm getName] [lsort $boxes]]
+  }
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lappend shape [lsort $obstructions]
+  return $shape
+}
 set moved {}
+set moved_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
     lappend moved $inst
+    dict set moved_names $name 1
   }
 }
 set rerouted [dict create]
+set kept_wires 0
 foreach inst [concat $changed $moved] {
+  set name [$inst getName]
+  if {!$grt_incremental && [dict exists $before $name] && ![dict exists $moved_names $name]
+      && [routing_shape [lindex [dict get $before $name] 0]] eq [routing_shape [[$inst getMaster] getName]]} {
+    incr kept_wires
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
@@ -269,7 +348,9 @@ foreach inst [concat $changed $moved] {
     }
   }
 }
-global_route -end_incremental
+if {$grt_incremental} {
+  global_route -end_incremental
+}
 
 # HAND-OVER TO THE ROUTING SESSION
 # The router runs in a session of its own (flow/eco_route.tcl). With both corners' timing
@@ -284,6 +365,8 @@ puts $handle [list set eco_orphans $orphans]
 puts $handle [list set eco_split_buffers $split_buffers]
 puts $handle [list set eco_moved [llength $moved]]
 puts $handle [list set eco_rerouted [dict size $rerouted]]
+puts $handle [list set eco_kept_wires $kept_wires]
+puts $handle [list set eco_vt_slack $vt_slack]
 puts $handle [list set eco_new_cells $new_cells]
 puts $handle [list set eco_slack_before $slack_before]
 puts $handle [list set eco_start $start]

@@ -75,14 +75,32 @@ set access_nets {}
 if {[file exists $access_file]} {
   source $access_file
 }
-utl::teeStringBegin
-set failed [catch {
-  detailed_route \
-    -output_drc $reports_dir/${eco_report}_drc.rpt \
-    {*}$end_iteration \
-    -verbose 1
-} message]
-set output [utl::teeStringEnd]
+# With a clean input layout and every net of two or more pins still holding its wire (the
+# edits were threshold-voltage swaps in place), the router does not run. The count is taken
+# on the database itself: an incremental global route takes up wires too (trial p2 on run
+# r28's first-pass layout, 18 nets), and any net so left starts the router.
+set without_wire 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] >= 2} {
+    incr without_wire
+  }
+}
+puts "eco_route: $without_wire nets of two or more pins without a wire"
+if {$stage_violations == 0 && $without_wire == 0} {
+  puts "eco_route: no net to route, the router does not run"
+  set failed 0
+  set routed 0
+} else {
+  set routed 1
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports_dir/${eco_report}_drc.rpt \
+      {*}$end_iteration \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+}
 if {$failed} {
   if {[llength $access_nets] < 5 && [regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
     set inst [$block findInst $inst_name]
@@ -102,7 +120,7 @@ if {$failed} {
   }
   error "the ECO route stopped: $message"
 }
-set violations [drt::detailed_route_num_drvs]
+set violations [expr {$routed ? [drt::detailed_route_num_drvs] : $stage_violations}]
 # The database is written before extraction, which drops the router's patches.
 write_db $build_dir/$eco_name.odb
 
@@ -133,6 +151,11 @@ puts $report [format "%-36s %s" "Unconnected cells deleted" [expr {[llength $eco
 puts $report [format "%-36s %12d" "Buffers split by domain" [llength $eco_split_buffers]]
 puts $report [format "%-36s %12d" "Moved cells" $eco_moved]
 puts $report [format "%-36s %12d" "Rerouted nets" $eco_rerouted]
+puts $report [format "%-36s %12d" "Cells swapped in place, wires kept" $eco_kept_wires]
+puts $report [format "%-36s %12s" "Detailed route" [expr {$routed ? "run" : "not needed"}]]
+if {[llength $eco_vt_slack] > 0} {
+  puts $report [format "%-36s %s" "Setup WNS by VT round, slow (ps)" $eco_vt_slack]
+}
 foreach domain {PD_AON PD_ENG} {
   puts $report [format "%-36s %12d" "New cells joined to $domain" [dict get $eco_new_cells $domain]]
 }
