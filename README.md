@@ -119,7 +119,7 @@ kit of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `make model` needs
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, sign-off's early checks on the placed database, the floorplan and scan check with its fault cases, and the synthesis reproducibility check with its fault case; the bench and a second synthesis run beside the flow |
 | `make place` | synthesis, floorplan, power grid, global placement, scan and detailed placement into `build/a2a_pull/` |
-| `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock trees, global route, detailed route, the ECO (extraction of the routed layout in a session of its own, timing repair on its SPEF, then an incremental route of a clean layout, or a whole second route of one that the route stage left with violations, in a third session; then a second pass of the same three sessions on the first pass's routed layout, timing repair only), and fill with the final database, DEF, netlist and GDS |
+| `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock trees, global route, detailed route, the ECO (extraction of the routed layout in a session of its own, timing repair on its SPEF, then an incremental route of a clean layout, or a whole second route of one that the route stage left with violations, in a third session; then a second pass on the first pass's routed layout that swaps cells for their faster threshold-voltage twins in place, keeps every wire and needs no route), and fill with the final database, DEF, netlist and GDS |
 | `make signoff` | everything up to the GDS, then `signoff run signoff/a2a_pull.toml --record` (its figures go to `runs/signoff.csv`) in the background, beside the project's own checks on the final database, each of which runs even when an earlier one fails |
 | `make own-checks`, `make own-faults`, `make check-ir`, `make check-slvt-final`, `make check-floorplan-final` | the own checks alone: power-down four-state simulation, reset X, scan shift, idle power, IR drop at 1.25 times full-load power, SLVT share, and floorplan, utilization and scan targets, with the fault case of each |
 | `make model` | both Murphi models |
