@@ -553,10 +553,13 @@ The check fails on any of these, on a bench failure, and when the bench does not
 2 us after its first failure.
 
 We ran the check of commit ``327e6dc`` on run r14's final database (commit ``462bf3a``), read only, on one core. It
-passed. ``make signoff`` of runs r24, r25 and r27 ran the same check on their final databases, where it passed again, and
-its four fault cases failed as intended (run r25: 109,279 cells, 105,066 of them on the engine supply, 855 clamps;
-run r27: 109,729 cells, 105,508 on the engine supply, 855 clamps, 0 output bits and 0 always-on inputs unknown, 24
-bases read back, 8 descriptors, 272 beats and 6 rail cycles).
+passed. ``make signoff`` of runs r24, r25, r27 and r29 ran the same check on their final databases, where it passed
+again, and its four fault cases failed as intended (run r25: 109,279 cells, 105,066 of them on the engine supply, 855
+clamps; run r27: 109,729 cells, 105,508 on the engine supply, 855 clamps, 0 output bits and 0 always-on inputs
+unknown, 24 bases read back, 8 descriptors, 272 beats and 6 rail cycles; run r29, the run that signs off: 109,733
+cells, 105,511 on the engine supply, 855 clamps, 0 output bits and 0 always-on inputs unknown, 24 bases read back,
+8 descriptors, 272 beats, 5 completions, 7 clamp openings and 6 rail cycles, among them the quick power-ups of review
+row S3 at 7.29 and 10.71 us, built in 98 s and run in 133 s).
 
 .. list-table::
    :header-rows: 1

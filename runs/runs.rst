@@ -508,3 +508,38 @@ with run r14's setup misses as the reason; runs r20 and later use them.
        LVS not ended when recorded
      - 470 cells changed or added by the first pass, 31 by the second
      - Run r27
+   * - p2
+     - r28's first-pass layout (``10_eco.odb``, its SPEF); the second pass of the change to ``3c9f27d`` with the
+       incremental global route still started, ``THREADS=4``
+     - ECO second pass, both sessions
+     - -1.6 before, +4.35 in the edit session; +5.3 read on its layout, which had lost the wires of 18 nets
+     - not read
+     - +6.6 before and after
+     - not run
+     - router not run; 18 nets without a wire, found by comparing the SPEFs
+     - 4 cells swapped to SLVT
+     - Run r29
+   * - p3
+     - as p2 at ``3c9f27d`` (no incremental global route; the router runs only when a net has no wire)
+     - ECO second pass, both sessions
+     - -1.6 before, +4.3 after, in the edit session and on the layout extracted again
+     - not read
+     - +6.6 before and after
+     - not run
+     - router not run; 0 nets without a wire, SPEF equal net by net to the input's
+     - 4 cells swapped to SLVT, wires kept; 405 s
+     - Run r29
+   * - r29
+     - ``make signoff THREADS=12`` in a fresh clone of ``3c9f27d`` with an empty build folder; sign-off read the
+       empty pending list of ``84bfb69`` (pulled before the final stage ended)
+     - sign-off: ``SIGNOFF PASS``
+     - +4.5 after placement, -7.9 after the tree, -28.1 at global route, -36.7 before the ECO, -1.6 after its first
+       pass, +4.3 after its second (flow's report); +4.3 at sign-off (SS, ``func`` and ``eng_off``)
+     - 0.0 after the ECO and at sign-off
+     - +0.8 after the tree, -3.9 at global route, +6.6 after the ECO; +6.6 at sign-off (FF)
+     - 0
+     - detailed route as r27 (0 after iteration 8); the ECO's first route clean in its fourth session (three
+       DRT-1231), its second pass needed no route; sign-off routing, DRC and LVS pass
+     - 17,990.8 (sign-off); utilization 52.72% after the final stage; 470 cells changed or added by the first pass,
+       4 swapped by the second
+     - Run r29

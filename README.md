@@ -6,9 +6,9 @@ the DMA engine at one beat per cycle, and posts a 32-bit completion per peer. It
 with ten SRAM macros (`TAGS` = 128) and a switchable engine supply. The register port, the base table, the power
 sequencer, the credit counter and the output clamps stay on the always-on supply.
 
-![Layout of run r27](runs/r27-layout.png)
+![Layout of run r29](runs/r29-layout.png)
 
-Run r27's final database (`make signoff` of commit `205a1cc`), drawn by `make layout-picture` with
+Run r29's final database (`make signoff` of commit `3c9f27d`), drawn by `make layout-picture` with
 `scripts/layout_picture.py`. The engine domain `PD_ENG` (blue edge) holds the staging banks at its north-west and
 north-east corners with the stage buffer's cells between them, among them the sideband register file in its two
 regular arrays (green bands), the tag macro west and the cursor and byte-count row south centre. The always-on L of
@@ -19,43 +19,27 @@ the ports: responses west, DMA writes east, and the register port, requests, com
 
 ## Status
 
-The design is not signed off. Run r27 is the latest whole `make signoff` (record "Run r27" in `runs/`): a fresh clone
-of `205a1cc` with an empty build folder, `make signoff THREADS=12`, with the pending list of `985d7fc` pulled in
-before sign-off started (it differs from `205a1cc` only in `doc/plan.rst` and `signoff/pending`). Its detailed router
-converged (0 violations after iteration 8), the ECO's route ended at 0, and the sign-off command's verdict was
-`SIGNOFF FAIL` with 26 checks passed and one failed:
+Run r29 signs off (record "Run r29" in `runs/`): `make signoff THREADS=12` in a fresh clone of `3c9f27d` with an
+empty build folder, with the empty pending list of `84bfb69` pulled in before sign-off started (it differs from
+`3c9f27d` only in `signoff/pending`, this README and the run record). The sign-off command's verdict was
+`SIGNOFF PASS a2a_pull: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and every
+own check of `make signoff` passed, with each fault case failing as intended. The figures in the table below are
+r29's unless the row names another run.
 
-- failed: `slack`, on setup at SS by 1.7 ps on two endpoints (`u_engine.lookup_tag[0]_reg` to
-  `u_engine.read_done_peer[4]_reg/D`, in `func` and `eng_off`) and on output setup by 0.6 ps at `dma_data[507]`;
-  hold passes by 0.13 ps at FF;
-- passed, among the others: slew (worst 0.306 ns at SS against 0.32 ns), structure, static IR drop (`VDD` 1.21%,
-  `VDD_ENG` 1.70%, `VSS` 2.33% against 2.4%), routing (0 shorts, 0 rule violations, 0 open nets), DRC (0 judged
-  markers), LVS (0 shorts, 0 opens), clocks (slew 43.1 ps at TT, port-register spread 30.8 ps), power (83.1 mW), bench,
-  gate-level simulation, the RTL and equivalence checks, mutants and coverage.
+- timing: setup +4.3 ps at SS in `func` and `eng_off` (`credit_count[0]_reg` to the enable of tag 21's field gate),
+  output setup +13.4 ps, hold +6.6 ps at FF, every mode and corner on sign-off's extraction;
+- slew 0.306 ns at SS against 0.32 ns; static IR drop `VDD` 1.21%, `VDD_ENG` 1.70%, `VSS` 2.33% against 2.4%;
+- routing, DRC and LVS clean; clock slew 43.2 ps at TT; power 83.1 mW on the workload.
 
-Every own check passed, and every fault case failed as intended. Since r25 these changes made the difference:
+What closed setup (r27 missed by 1.7 ps, r28 by 3.6 ps): the flow reads the SDC after the parasitics, so that its
+timing equals sign-off's (`323fa72`), and the ECO's second pass swaps cells for their faster threshold-voltage twins
+in place, which keeps every wire, instead of a whole repair whose route gave back what it had gained (`3c9f27d`): in
+r29 it swapped four cells and took setup from -1.6 to +4.3 ps without a route.
 
-- slew: a buffer that a repair adds on an always-on net and that serves loads of both domains gives its always-on
-  loads to its input net and joins the engine (`ecf58d9`); in r27 the global route's repair split three such buffers;
-- static drop: the engine's M6 pairs repeat every 5.4 um instead of 10.8 um (`205a1cc`), which took the tag macro's
-  drop from 16.9 to 11.9 mV on `VDD_ENG` (r25's layout with the new grid, then r27);
-- structure: the ECO deletes cells that a stopped repair move left unconnected (`5d2caba`).
+Open: the margins are small (4.3 ps of setup, 6.6 ps of hold); the ECO's first pass still loses about 7.6 ps between
+its estimate and its route; CI's 20-minute aim (27 to 36 minutes). Release 1.0 is described in `doc/release.rst`.
 
-Open, with what limits it: the two setup misses. The output miss, and the flow's report of -13.7 ps on `dma_ready`
-paths that sign-off passes, come from the flow reading the SDC before the parasitics: the port budgets count from
-the register nearest the mean clock arrival, and the flow chose that register on arrivals without wires, about 25 ps
-off sign-off's. The internal miss lost 6.7 ps between the ECO's estimate and its routed layout. `323fa72` reads the
-SDC after the SPEF in the ECO and the final stage, and adds a second ECO pass on the first pass's routed layout.
-Run r28 took r27's build up to the detailed route into a clone of `323fa72` and ran both ECO passes, the final stage
-and sign-off (record "Run r27"). Its output setup miss is gone, the flow's timing now equals sign-off's, and hold at
-FF rose to +9.7 ps, but one internal endpoint misses setup by 3.6 ps (`credit_count[0]_reg` to the enable of tag 10's
-field gate), a miss that the second ECO pass's route made: the routed layout read 7.6 and 9.1 ps below the two
-passes' estimates. r28's sign-off had not ended when this commit was made (its routing, LVS, clocks and IR checks
-were still running; every other check had passed).
-
-`make handoff` builds the views for chip integration; on r27's final database it wrote 25 files, and the
-integration notes give r27's figures. Release 1.0 has not been made, since no commit has signed off
-(`doc/release.rst`).
+`make handoff` builds the views for chip integration, and the integration notes give r29's figures.
 
 The table gives each target against the latest measured figure and the run that made it. Open items stand in
 `signoff/pending` with their figures, and the runs are in `runs/`.
@@ -66,31 +50,31 @@ a reason from a report, a review row or a failing test. The engine reset copies 
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Bench on RTL | every run passes | 16 of 16 items | run r27, sign-off `bench` |
-| Placement rate | at least 0.99 beat per cycle | 1.0 | run r27, `bench_beats_per_cycle` |
-| Read interval | at most 2 cycles | 2.0 | run r27, `bench_read_interval_cycles` |
-| Tag reuse latency | at most 9 cycles | 4 | run r27, `bench_tag_reuse_cycles` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (1 more proved equivalent), 17 of 20 | run r27, sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.46% and 98.65% | run r27, sign-off `coverage`; in CI |
+| Bench on RTL | every run passes | 16 of 16 items | run r29, sign-off `bench` |
+| Placement rate | at least 0.99 beat per cycle | 1.0 | run r29, `bench_beats_per_cycle` |
+| Read interval | at most 2 cycles | 2.0 | run r29, `bench_read_interval_cycles` |
+| Tag reuse latency | at most 9 cycles | 4 | run r29, `bench_tag_reuse_cycles` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (1 more proved equivalent), 17 of 20 | run r29, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.46% and 98.65% | run r29, sign-off `coverage`; in CI |
 | Murphi models | no error, no deadlock | 38,147 and 379,108 states, no error | `make model`, commit `bfc0d7d` |
-| `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | +4.5 ps | run r27, detailed placement |
-| `clk` setup and hold after the clock tree (flow's own timing) | no negative slack | setup -7.9 ps (TNS -11.5 ps, slow), hold +0.8 ps (fast) | run r27, tree stage |
-| Global route | no overflow | 0; setup -28.1 ps (TNS -69.1 ps), hold -3.9 ps after the stage's repair, which the ECO repairs after routing | run r27 |
-| `clk` and `reg_clk` setup and hold at sign-off, every mode | no negative slack | fails: setup -1.7 ps at SS in `func` and `eng_off` (2 of 49,638 endpoints, `u_engine.lookup_tag[0]_reg` to `u_engine.read_done_peer[4]_reg/D`) and output setup -0.6 ps at `dma_data[507]`; hold passes by 0.13 ps at FF. The flow's own final report read -13.7 ps on `dma_ready` paths that sign-off passes, because it read the SDC before the parasitics (record "Run r27") | run r27, `make signoff` of `205a1cc` |
-| RTL match | every register and output proved | 839 of 839 outputs and 23,664 of 23,665 registers proved, 0 differences in 64 random runs of 20,000 cycles | run r27, sign-off `rtl` |
-| SLVT share | at most 25% of cells | 0.5% of 109,719 cells | run r27, `make check-slvt-final` |
-| Utilization | 53% on the final layout | 52.7% (window 52.5 to 53.5%) | run r27, `make check-floorplan-final` |
+| `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | +4.5 ps | run r29, detailed placement |
+| `clk` setup and hold after the clock tree (flow's own timing) | no negative slack | setup -7.9 ps (TNS -11.5 ps, slow), hold +0.8 ps (fast) | run r29, tree stage |
+| Global route | no overflow | 0; setup -28.1 ps (TNS -69.1 ps), hold -3.9 ps after the stage's repair, which the ECO repairs after routing | run r29 |
+| `clk` and `reg_clk` setup and hold at sign-off, every mode | no negative slack | passes: setup +4.3 ps at SS in `func` and `eng_off` (`credit_count[0]_reg` to `u_engine.u_tag_table.g_tag[21].u_field_gate.u_cell/ENA`), output setup +13.4 ps, hold +6.6 ps at FF and +27.5 ps at SS; r27 missed setup by 1.7 ps and r28 by 3.6 ps (records "Run r27" and "Run r29") | run r29, `make signoff` of `3c9f27d` |
+| RTL match | every register and output proved | 839 of 839 outputs and 23,664 of 23,665 registers proved, 0 differences in 64 random runs of 20,000 cycles | run r29, sign-off `rtl` |
+| SLVT share | at most 25% of cells | 0.5% of 109,723 cells | run r29, `make check-slvt-final` |
+| Utilization | 53% on the final layout | 52.7% (window 52.5 to 53.5%) | run r29, `make check-floorplan-final` |
 | Outline | height 1.2 times width | 1.2000 (211.95 x 254.34 um die) | run r14, floorplan check |
 | Die area | at most 53,910 um2 (frozen with the RTL) | 53,907 um2, fixed in the floorplan from `aadbc5f` | floorplan of run r19 and of CI at `0d0440f` |
-| Clock slew at the typical corner | at most 60 ps at register clock pins | 43.1 ps (0 of 23,654 pins over), port-register spread 30.8 ps against 55.6 ps, every mode | run r27, sign-off `clocks` |
+| Clock slew at the typical corner | at most 60 ps at register clock pins | 43.2 ps (0 of 23,654 pins over), port-register spread 30.9 ps against 55.6 ps, every mode | run r29, sign-off `clocks` |
 | Synthesis reproducibility | the same netlist from the same commit | five syntheses at 1, 2 and 8 threads, one sha256; `make check-synth-repro` in CI | record "Synthesis reproducibility", `2dc6202` |
 | CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs, and of `6fe7a89` (1,557 s, 1,125 s of it in global placement, the machine otherwise idle); 6 of 6 in clean clones of `5d5c5ac` (2,137 s), `985d7fc` (2,141 s) and `1c89998` (2,152 s), pinned to 3 cores beside runs r27 and r28 | `.ci/run` in clean clones of `f1ebef6`, `6fe7a89`, `5d5c5ac`, `985d7fc` and `1c89998` |
-| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r27: `VDD` 1.21%, `VDD_ENG` 1.70% (tag macro), `VSS` 2.33% (base macro); own check at 1.25 times, macros as the requirements count them: 1.96% (`VDD`), 1.48% (`VDD_ENG`), 1.50% (`VSS`) | run r27, `make signoff` |
-| Idle standard-cell power | at most 15% of full load | 2.1% (0.888 of 41.785 mW, typical, extracted) | run r27, `make signoff` |
-| Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes, with its four fault cases failing as intended | run r27, `make signoff`; figures of the check on r14, r24, r25 and r27 in the verification plan |
-| Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the final netlists | run r27, `make signoff` |
-| Scan shift | every chain delivers its pattern | 18 of 18 chains on the final netlist | run r27, `make signoff` |
-| DRC, LVS, routing, antennas | clean | sign-off on r27: routing 0 shorts, 0 rule violations, 0 of 109,840 nets open; DRC 0 judged markers (258 rules on 115 of 572 windows); LVS 0 shorts, 0 opens; antennas not applicable (the kit has no antenna rules); the detailed router converged (0 after iteration 8) and the ECO's route ended at 0 | run r27 |
+| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r29: `VDD` 1.21%, `VDD_ENG` 1.70% (tag macro), `VSS` 2.33% (base macro); own check at 1.25 times, macros as the requirements count them: 1.96% (`VDD`), 1.48% (`VDD_ENG`), 1.50% (`VSS`) | run r29, `make signoff` |
+| Idle standard-cell power | at most 15% of full load | 2.1% (0.888 of 41.787 mW, typical, extracted) | run r29, `make signoff` |
+| Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes, with its four fault cases failing as intended | run r29, `make signoff`; figures of the check on r14, r24, r25, r27 and r29 in the verification plan |
+| Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the final netlists | run r29, `make signoff` |
+| Scan shift | every chain delivers its pattern | 18 of 18 chains on the final netlist | run r29, `make signoff` |
+| DRC, LVS, routing, antennas | clean | sign-off on r29: routing 0 shorts, 0 rule violations, 0 of 109,845 nets open; DRC 0 judged markers (258 rules on 115 of 572 windows); LVS 0 shorts, 0 opens; antennas not applicable (the kit has no antenna rules); the detailed router converged (0 after iteration 8), the ECO's first route ended at 0 and its second pass needed none | run r29 |
 
 ## Layout of the repository
 
@@ -138,7 +122,9 @@ flow from an empty build to the GDS took 2 hours 9 minutes at 11 threads and up 
 iterations in the ECO's route, and `make signoff` about two hours and 15 minutes more. The ECO's route with
 iterations 0 to 6 adds about an hour (run r16). In run r27 (12 threads) the stages to the GDS took 1 hour 59 minutes, 36 minutes each in
 the detailed router and the ECO and 18 in global placement, and sign-off 72 minutes more, its routing check ending
-last.
+last. In run r29 (12 threads, `3c9f27d`) they took 2 hours 26 minutes (8,774 s: 36 minutes in the detailed router,
+50 in the ECO's first pass with four route sessions, 9 in its second, 20 in global placement), and sign-off 80
+minutes more (4,776 s).
 
 Two scripts draw a routed run: `scripts/violation_map.tcl` maps the markers of a router report in 4.32 um bins
 (`VIOLATION_DB`, `VIOLATION_REPORT`, `VIOLATION_PNG`, run by `openroad`), and `scripts/routed_picture.py` draws M2 to
