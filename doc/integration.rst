@@ -6,10 +6,10 @@ notes are for the chip that instantiates it. The interface specification is the 
 registers. This page gives what the surrounding logic, the package and the top-level flow must provide, and how the
 hand-off views are used.
 
-The figures come from run r27 (``make signoff THREADS=12`` of commit ``205a1cc`` from an empty build folder, record
-"Run r27"), read by ``make handoff`` on r27's final database, unless a figure names another run. The constraints and
-the UPF have not changed since r14. Run r27 is not signed off: its sign-off missed setup by 1.7 ps on two internal
-endpoints and by 0.6 ps at one output (README, section Status).
+The figures come from run r29 (``make signoff THREADS=12`` of commit ``3c9f27d`` from an empty build folder, record
+"Run r29"), read by ``make handoff`` on r29's final database, unless a figure names another run. The constraints and
+the UPF have not changed since r14. Run r29's sign-off gave ``SIGNOFF PASS`` (README, section Status). Its pins,
+bumps, scan chains and drop figures are those of run r27, whose stages up to the detailed route it repeated exactly.
 
 Hand-off views
 --------------
@@ -20,7 +20,8 @@ giving each file's producer, its SHA-256 and the commit. It reads ``final.odb``,
 The SPEF comes from sign-off when its report names the same ``final.odb``, and from the flow's extraction otherwise.
 The reports need sign-off's report of that database. On r14's database, from an empty folder, ``make -j2 THREADS=1
 handoff`` took 524 s on two cores at commit ``2b61052``, with nine OpenROAD sessions of 69 to 150 s each. On r27's
-database ``make -j2 handoff THREADS=2`` on three cores wrote 25 files.
+database ``make -j2 handoff THREADS=2`` on three cores wrote 25 files, and on r29's it wrote the same 25 in about
+11 minutes beside the release run.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,7 @@ the output is clamped.
    * - Side
      - Layers
      - Ports
-     - Span in r27 (um)
+     - Span in r29 (um)
    * - west
      - M4 and M6, alternating
      - ``rsp_data``, ``rsp_hdr``, ``rsp_valid`` (M4); ``rsp_ready`` (M4) at the south end
@@ -116,8 +117,8 @@ net under its pad, and those feed points are sign-off's power sources.
    * - Rail
      - Bumps
      - Sign-off's feed points on M9
-     - Static drop in r27 (sign-off, limit 2.4%)
-     - Own analysis in r27 (1.25 times full-rate power, limit 3%)
+     - Static drop in r29 (sign-off, limit 2.4%)
+     - Own analysis in r29 (1.25 times full-rate power, limit 3%)
    * - ``VDD``
      - 2
      - 39
@@ -178,28 +179,29 @@ the clock edge at the port, which the SDC drives through a ``BUFx4_ASAP7_75t_R``
 and late arrival under the SDC's 5% derates, as sign-off takes it. Skew is the spread of these arrivals over the
 branch. The earliest early and the latest late arrival bound the insertion delay for hold and setup.
 
-.. csv-table:: Insertion delay and skew in run r27 (ps)
+.. csv-table:: Insertion delay and skew in run r29 (ps)
    :header: "Corner", "Clock, branch", "Sinks", "Min", "Mean", "Max", "Skew", "Earliest early", "Latest late"
 
    slow, "``clk``, ungated", "193", 629.3, 637.6, 655.2, 25.9, 592.2, 693.9
-   slow, "``clk``, gated", "23,316", 565.5, 630.8, 671.1, 105.6, 527.5, 714.2
-   slow, "``clk``, SRAM clock pins", "10", 642.6, 671.7, 729.2, 86.6, 603.5, 772.9
+   slow, "``clk``, gated", "23,316", 565.5, 630.9, 671.0, 105.6, 527.5, 714.2
+   slow, "``clk``, SRAM clock pins", "10", 642.6, 671.7, 729.2, 86.7, 603.5, 773.0
    slow, "``reg_clk``", "145", 130.6, 133.4, 135.4, 4.8, 121.3, 145.3
    typical, "``clk``, ungated", "193", 464.3, 470.9, 485.6, 21.3, 437.2, 513.9
-   typical, "``clk``, gated", "23,316", 414.8, 460.6, 489.1, 74.3, 387.4, 520.1
-   typical, "``clk``, SRAM clock pins", "10", 465.8, 488.7, 532.5, 66.7, 437.6, 564.3
+   typical, "``clk``, gated", "23,316", 414.8, 460.7, 489.1, 74.3, 387.4, 520.1
+   typical, "``clk``, SRAM clock pins", "10", 465.8, 488.7, 532.6, 66.8, 437.6, 564.4
    typical, "``reg_clk``", "145", 91.2, 94.2, 96.3, 5.1, 84.8, 103.4
    fast, "``clk``, ungated", "193", 371.5, 377.4, 390.3, 18.8, 350.1, 412.8
    fast, "``clk``, gated", "23,316", 330.3, 365.9, 387.6, 57.4, 308.8, 411.7
-   fast, "``clk``, SRAM clock pins", "10", 367.4, 387.0, 422.5, 55.1, 345.3, 447.8
+   fast, "``clk``, SRAM clock pins", "10", 367.4, 387.0, 422.6, 55.2, 345.3, 447.8
    fast, "``reg_clk``", "145", 70.1, 73.2, 75.4, 5.3, 65.4, 80.8
 
-Run r27's ``make handoff`` read these with ``scripts/clock_insertion.tcl`` on the final database at each corner. The
-SRAM clock pins form their own row (the base table's on the ungated branch, the others behind the root gate), and
-``clock_insertion.tsv`` lists each of them: at the slow corner from 642.6 ps (cursor macro 1) to 729.2 ps (staging
-bank 0 low). Over the 23,509 ``clk`` registers the mean arrival is 630.9, 460.7 and 366.0 ps at the slow, typical and
-fast corners, and over the ``reg_clk`` registers 133.4, 94.2 and 73.2 ps; sign-off's mean clock arrival of r27 reads
-630.9, 460.7 and 366.0 ps, and 133.4, 94.2 and 73.2 ps.
+Run r29's ``make handoff`` read these with ``scripts/clock_insertion.tcl`` on the final database at each corner; they
+differ from r27's by 0.1 ps at most. The SRAM clock pins form their own row (the base table's on the ungated branch,
+the others behind the root gate), and ``clock_insertion.tsv`` lists each of them: at the slow corner from 642.6 ps
+(cursor macro 1) to 729.2 ps (staging bank 0 low). Over the 23,509 ``clk`` registers the branch means weighted by
+their sinks give 631.0, 460.8 and 366.0 ps at the slow, typical and fast corners, and over the ``reg_clk`` registers
+the means are 133.4, 94.2 and 73.2 ps; sign-off's mean clock arrival of r29 reads 631.0, 460.7 and 366.0 ps, and
+133.4, 94.2 and 73.2 ps.
 
 A chip register that talks to the block should be clocked near the block's mean arrival at that corner, because the
 port budgets count from it. In shift both clocks run at 100 MHz.
@@ -278,7 +280,7 @@ There are 18 scan chains, stitched after global placement by location. Chain ``k
 functional use and while the engine is off. The kit's scan flop has only an inverted output, so a chain inverts at
 every flop. Synchronizer flops are on no chain.
 
-.. list-table:: Scan chains in run r27
+.. list-table:: Scan chains in run r29
    :header-rows: 1
 
    * - Chains
@@ -328,7 +330,7 @@ corner and the ``func`` SDC read without its driving cells, one corner per sessi
 with several corners loaded would give the fast model the slow clock-to-output. The model holds:
 
 - for ``clk`` and ``reg_clk``, ``min_clock_tree_path`` and ``max_clock_tree_path``, the block's early and late
-  insertion delay (509.9 and 689.3 ps for a rising ``clk`` at the slow corner of r27, without driving cell or
+  insertion delay (509.9 and 689.4 ps for a rising ``clk`` at the slow corner of r29, without driving cell or
   derates, so not the figures of the Clocks section);
 - for each input, scalar setup and hold constraints against ``clk`` or ``reg_clk``, which include the insertion delay
   inside the block;
@@ -371,6 +373,14 @@ the input setup arc.
    "``req_valid`` setup", 49.96, 50.30, 349.38, 349.72, 518.88, 519.24
    "``req_valid`` hold", 919.22, 918.84, 661.89, 661.51, 512.48, 512.09
 
+.. csv-table:: Model check on r29's views, slack (ps)
+   :header: "Arc", "Slow, flat", "Slow, model", "Typical, flat", "Typical, model", "Fast, flat", "Fast, model"
+
+   "``crd_count[0]`` setup", 1463.90, 1463.90, 1391.20, 1391.20, 1347.84, 1347.84
+   "``crd_count[0]`` hold", -399.55, -399.55, -309.73, -309.73, -259.08, -259.08
+   "``req_valid`` setup", 23.46, 23.84, 330.01, 330.35, 503.49, 503.84
+   "``req_valid`` hold", 926.33, 925.99, 667.73, 667.39, 519.24, 518.85
+
 .. csv-table:: Model check on r27's views, slack (ps)
    :header: "Arc", "Slow, flat", "Slow, model", "Typical, flat", "Typical, model", "Fast, flat", "Fast, model"
 
@@ -379,7 +389,9 @@ the input setup arc.
    "``req_valid`` setup", 23.73, 24.11, 330.21, 330.55, 503.67, 504.02
    "``req_valid`` hold", 926.57, 926.22, 667.88, 667.54, 519.34, 518.95
 
-On r27's views the check passed at each corner, every arc within 0.39 ps, and its fault case failed on all four arcs.
+On r29's views the check passed at each corner (``make check-handoff-model MODEL_CORNER=slow``, ``typical``,
+``fast``), every arc within 0.39 ps, and its fault case failed on all four arcs. On r27's views the check passed at
+each corner, every arc within 0.39 ps, and its fault case failed on all four arcs.
 On r25's views it passed at each corner, every arc within 0.39 ps, and its fault case failed at the slow corner. On r14's views (first table) it passed at each corner (``MODEL_CORNER=slow``, ``typical``, ``fast``), every
 arc within 2.5 ps. Without the
 early model its ``req_valid`` hold read 945.28, 682.85 and 531.90 ps, 98.7, 68.9 and 51.0 ps optimistic. The fault
