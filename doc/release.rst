@@ -1,31 +1,52 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``a2a_pull`` has not been made, and no commit is signed off. A release needs a commit whose
-``make signoff`` from a clean checkout with an empty build folder gives ``SIGNOFF PASS``, or leaves only misses that
-each have three recorded attempts, and then ``signoff run signoff/a2a_pull.toml --release`` on that commit. Neither
-has happened, so ``--release`` has not been run.
+Release 1.0 of ``a2a_pull`` is commit ``84bfb69``, as built and judged by run r29 (record "Run r29"):
+``make signoff THREADS=12`` in a fresh clone of ``3c9f27d`` with an empty build folder, pinned to 12 cores. Before its
+final stage ended, the clone took in ``84bfb69``, which empties ``signoff/pending`` and changes only the README and
+the run record besides. So every stage ran on the flow, RTL and constraints that ``3c9f27d`` and ``84bfb69`` share,
+and sign-off and the release run read ``84bfb69``. A clean checkout of ``84bfb69`` runs the same stages and the same
+checks. The commits after it change only the records, the documentation and ``runs/signoff.csv``.
 
-The latest whole run is r27 (record "Run r27"): ``make signoff THREADS=12`` in a fresh clone of commit ``205a1cc`` with
-an empty build folder, with the pending list of ``985d7fc`` read by its sign-off. Its verdict was ``SIGNOFF FAIL``
-with 26 checks passed. What it left:
+What is signed off:
+
+- ``make signoff``: ``SIGNOFF PASS a2a_pull: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+  faults, record``, and 8 of 8 steps passed (the floorplan and SLVT checks on the final database, the own checks
+  and their fault cases, the own IR check and its fault case);
+- ``signoff run signoff/a2a_pull.toml -D flow_build=build/a2a_pull -j 12 --release --out build/signoff_release``
+  on the same clone and final database, with nothing pending: ``SIGNOFF PASS a2a_pull: 28 passed; not applicable:
+  lock, frozen, antenna, rebuilt, levels, faults`` (the record check, 18 of 18 items, applies under the release bars),
+  in 5,280 s on 12 cores.
+
+Its figures (sign-off on r29's final database):
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Figure in r27
-     - State
-   * - ``slack``
-     - setup -1.7 ps at SS on two endpoints in ``func`` and ``eng_off`` (``u_engine.lookup_tag[0]_reg`` to
-       ``u_engine.read_done_peer[4]_reg/D``); output setup -0.6 ps at ``dma_data[507]``
-     - open: ``323fa72`` reads the SDC after the parasitics in the ECO and the final stage and adds a second ECO
-       pass. In run r28 (r27's build to the detailed route, the rest at ``323fa72``) the output miss was gone and
-       one internal endpoint missed by 3.6 ps. Not yet in a run from an empty build folder
+   * - Item
+     - r29
+   * - timing, every mode and corner
+     - setup +4.3 ps at SS (``func``, ``eng_off``), output setup +13.4 ps, hold +6.6 ps at FF
+   * - slew, load
+     - worst slew 0.306 ns at SS against 0.32 ns; worst load 15.4 fF against 23.0 fF
+   * - static IR drop at workload power
+     - ``VDD`` 1.21%, ``VDD_ENG`` 1.70%, ``VSS`` 2.33% against 2.4%
+   * - clocks
+     - slew 43.2 ps at TT against 60 ps; port-register spread 30.9 ps at SS against 55.6 ps
+   * - routing, DRC, LVS
+     - 0 shorts, 0 rule violations, 0 of 109,845 nets open; no judged DRC marker; 0 LVS shorts and opens
+   * - power
+     - 83.1 mW on the workload at TT
+   * - area
+     - die 53,907 um2, cells 17,991 um2, utilization 52.7%, SLVT 0.5% of 109,723 cells
 
-Slew, structure and static IR drop, open after r25, passed in r27, as did routing, DRC, LVS, clocks, power, the
-bench and gate-level simulation, the RTL and equivalence checks, mutants and coverage. Hold passed by 0.13 ps at
-FF. Every own check passed.
+Open items, which do not stop the release but are known: setup and hold margins are small (4.3 and 6.6 ps); the
+ECO's first pass loses about 7.6 ps between its estimate and its route, which its second pass recovers by
+threshold-voltage swaps; the ECO's route stops on DRT-1231 at scan-enable pins three times a run and starts again in
+a new session; CI takes 27 minutes on the landing machine and 44 on 3 cores beside a run, against an aim of 20.
+
+The hand-off views of r29 (``make -j2 handoff THREADS=2``, 25 files) and the model check of its timing views at all
+three corners, with its fault case, are described in the integration notes.
 
 Known limits of the views, whatever the release: the SRAM macros are abstract (no layout, typical-only timing views),
 and their power is an estimate (in sign-off the Liberty power plus the requirements' figure, in the own analysis the
@@ -42,6 +63,9 @@ How each result is rebuilt, from a clean checkout with ``FLOW_HOME`` set to the 
      - ``make final THREADS=12``
    * - sign-off and the own checks, with ``runs/signoff.csv``
      - ``make signoff THREADS=12``
+   * - the release verdict
+     - ``signoff run signoff/a2a_pull.toml -D flow_build=build/a2a_pull -j 12 --release --out build/signoff_release``
+       after ``make signoff``
    * - hand-off views and their manifest
      - ``make handoff`` after ``make signoff``
    * - black-box timing model test and its fault case

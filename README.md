@@ -37,7 +37,7 @@ in place, which keeps every wire, instead of a whole repair whose route gave bac
 r29 it swapped four cells and took setup from -1.6 to +4.3 ps without a route.
 
 Open: the margins are small (4.3 ps of setup, 6.6 ps of hold); the ECO's first pass still loses about 7.6 ps between
-its estimate and its route; CI's 20-minute aim (27 to 36 minutes). Release 1.0 is described in `doc/release.rst`.
+its estimate and its route; CI's 20-minute aim (27 minutes on the landing machine, 44 minutes on 3 cores beside a run). Release 1.0 is commit `84bfb69`, on which `signoff run signoff/a2a_pull.toml --release` gave `SIGNOFF PASS` (28 passed) on r29's final database (`doc/release.rst`).
 
 `make handoff` builds the views for chip integration, and the integration notes give r29's figures.
 
@@ -68,7 +68,7 @@ a reason from a report, a review row or a failing test. The engine reset copies 
 | Die area | at most 53,910 um2 (frozen with the RTL) | 53,907 um2, fixed in the floorplan from `aadbc5f` | floorplan of run r19 and of CI at `0d0440f` |
 | Clock slew at the typical corner | at most 60 ps at register clock pins | 43.2 ps (0 of 23,654 pins over), port-register spread 30.9 ps against 55.6 ps, every mode | run r29, sign-off `clocks` |
 | Synthesis reproducibility | the same netlist from the same commit | five syntheses at 1, 2 and 8 threads, one sha256; `make check-synth-repro` in CI | record "Synthesis reproducibility", `2dc6202` |
-| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs, and of `6fe7a89` (1,557 s, 1,125 s of it in global placement, the machine otherwise idle); 6 of 6 in clean clones of `5d5c5ac` (2,137 s), `985d7fc` (2,141 s) and `1c89998` (2,152 s), pinned to 3 cores beside runs r27 and r28 | `.ci/run` in clean clones of `f1ebef6`, `6fe7a89`, `5d5c5ac`, `985d7fc` and `1c89998` |
+| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs, and of `6fe7a89` (1,557 s, 1,125 s of it in global placement, the machine otherwise idle); 6 of 6 in clean clones of `5d5c5ac` (2,137 s), `985d7fc` (2,141 s) and `1c89998` (2,152 s), pinned to 3 cores beside runs r27 and r28; 6 of 6 in a clean clone of `fa7855d` (2,626 s, pinned to 3 cores beside the release run of r29) | `.ci/run` in clean clones of `f1ebef6`, `6fe7a89`, `5d5c5ac`, `985d7fc`, `1c89998` and `fa7855d` |
 | Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r29: `VDD` 1.21%, `VDD_ENG` 1.70% (tag macro), `VSS` 2.33% (base macro); own check at 1.25 times, macros as the requirements count them: 1.96% (`VDD`), 1.48% (`VDD_ENG`), 1.50% (`VSS`) | run r29, `make signoff` |
 | Idle standard-cell power | at most 15% of full load | 2.1% (0.888 of 41.787 mW, typical, extracted) | run r29, `make signoff` |
 | Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes, with its four fault cases failing as intended | run r29, `make signoff`; figures of the check on r14, r24, r25, r27 and r29 in the verification plan |
