@@ -16,7 +16,7 @@ What is signed off:
 - ``signoff run signoff/a2a_pull.toml -D flow_build=build/a2a_pull -j 12 --release --out build/signoff_release``
   on the same clone and final database, with nothing pending: ``SIGNOFF PASS a2a_pull: 28 passed; not applicable:
   lock, frozen, antenna, rebuilt, levels, faults`` (the record check, 18 of 18 items, applies under the release bars),
-  in 5,280 s on 12 cores.
+  in 5,207 s on 12 cores.
 
 Its figures (sign-off on r29's final database):
 
