@@ -160,17 +160,6 @@ foreach bank {0 1} {
     [expr {$box_xh / double($dbu)}] [expr {$box_yh / double($dbu)}]]
 }
 
-# SYNTHESIS BUFFERS
-# Synthesis leaves about 8,700 buffers in the netlist. With them in place, the first kept
-# timing-driven iteration of global placement removed about 10,800 buffers one at a time on one
-# thread before it buffered again, and took about 900 of the stage's 1,200 s (record "Global
-# placement time"). They are removed here in one command, as the stock OpenROAD flow scripts do
-# before placement, and the placer's rebuffering and the later repairs buffer the nets again.
-# The port buffers come only at detailed placement.
-set buffers_before [llength [$block getInsts]]
-remove_buffers
-puts "place_global: [expr {$buffers_before - [llength [$block getInsts]]}] synthesis buffers removed"
-
 # GLOBAL ROUTING MODEL
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25

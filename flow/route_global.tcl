@@ -16,6 +16,7 @@ foreach corner {slow fast} {
 }
 read_db $build_dir/7_cts.odb
 set ::clock_tree_built 1
+read_constraints
 set_parasitics
 set_wire_rc -clock -layer M5
 # SLVT and the HB delay cells are allowed, as in the tree step.
@@ -76,12 +77,6 @@ if {$overflow > $overflow_limit} {
 # Wires now follow their routes, so the repair sees the detours. Moved and new cells are
 # rerouted incrementally.
 estimate_parasitics -global_routing
-# The port budgets count from the register whose clock arrival is nearest the mean, and the SDC
-# picks it when it is read. Read before any parasitics, it picked a register whose arrival on
-# the routes lay about 25 ps off the mean, as in the ECO up to run r27 (record "Run r27"): in
-# run r29 this stage's worst setup path, -28.1 ps from dma_ready, read positive at sign-off.
-# So the constraints come after the first estimate on the routes.
-read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
