@@ -68,7 +68,6 @@ module a2a_pull #(
   // CLK DOMAIN
   wire        clk_reset_early_n;
   wire        clk_reset_n;
-  wire        reg_reset_clk_early_n;
   wire        reg_reset_clk_n;
   wire        clamp_state;
   wire        reset_ack;
@@ -114,6 +113,7 @@ module a2a_pull #(
   wire         engine_idle;
 
   wire         rsp_ready_clamped;
+  wire         rsp_ready_status;
   wire [6:0]   credit_take;
   wire         base_read;
   wire [7:0]   base_read_peer;
@@ -184,9 +184,7 @@ module a2a_pull #(
     .response_error    (response_error),
     .response_data     (response_data),
     .clk               (clk),
-    .clk_reset_early_n (clk_reset_early_n),
     .clk_reset_n       (clk_reset_n),
-    .reg_reset_early_n (reg_reset_clk_early_n),
     .reg_reset_clk_n   (reg_reset_clk_n),
     .access_valid      (access_valid),
     .access_write      (access_write),
@@ -207,7 +205,6 @@ module a2a_pull #(
     .scan_mode         (scan_mode),
     .clk_reset_early_n (clk_reset_early_n),
     .clk_reset_n       (clk_reset_n),
-    .reg_reset_early_n (reg_reset_clk_early_n),
     .reg_reset_n       (reg_reset_clk_n),
     .isolate_request   (isolate_request),
     .reset_request     (reset_request),
@@ -224,6 +221,8 @@ module a2a_pull #(
     .busy              (busy),
     .idle              (idle),
     .engine_rsp_ready  (rsp_ready_clamped),
+    .rsp_ready_status  (rsp_ready_status),
+    .rsp_valid         (rsp_valid),
     .rsp_ready         (rsp_ready),
     .rsp_open          (engine_rsp_open),
     .ereg_req          (ereg_req),
@@ -450,11 +449,11 @@ module a2a_pull #(
   );
 
   iso_clamp #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_clamp_status (
-    .data_in  ({engine_busy, engine_idle}),
+    .data_in  ({engine_rsp_ready, engine_busy, engine_idle}),
     .open     (clamp_groups_open[13]),
-    .data_out ({busy, idle})
+    .data_out ({rsp_ready_status, busy, idle})
   );
 
 endmodule

@@ -10,7 +10,6 @@ module aon_ctrl #(
   // RESETS ON CLK
   output wire        clk_reset_early_n,      // rst_n, asserted at once
   output wire        clk_reset_n,            // rst_n, asserted and released at clk edges
-  output wire        reg_reset_early_n,      // reg_rst_n, asserted at once
   output wire        reg_reset_n,            // reg_rst_n, asserted and released at clk edges
   // POWER SEQUENCER, ON REG_CLK
   input  wire        isolate_request,
@@ -29,6 +28,8 @@ module aon_ctrl #(
   input  wire        busy,                   // clamped
   input  wire        idle,                   // clamped
   input  wire        engine_rsp_ready,       // clamped
+  input  wire        rsp_ready_status,       // clamped, closes at clk edges only
+  input  wire        rsp_valid,
   output wire        rsp_ready,
   output wire        rsp_open,               // rsp_ready of the engine reaches the pin
   output reg         ereg_req,
@@ -70,6 +71,7 @@ module aon_ctrl #(
   localparam [2:0] ACCESS_BASE = 3'd3;
   localparam [2:0] ACCESS_BASE_READ = 3'd4;
 
+  wire reg_reset_early_n;
   wire isolate_held;
   wire reset_held;
   wire stop_held;
@@ -81,6 +83,7 @@ module aon_ctrl #(
   reg  [4:0] open_count;
   reg  [3:0] drain_count;
   reg        gate_enable;
+  reg        rsp_taken;
   reg  [2:0] access_state;
   reg [31:6] staged_low;
 
@@ -136,6 +139,9 @@ module aon_ctrl #(
   wire engine_access = access_state == ACCESS_ENGINE || access_state == ACCESS_ENGINE_ACK;
   wire open_done = open_count == OPEN_CYCLES - 5'd1;
 
+  // A beat taken at the pin reaches busy two edges later, so the engine clock runs on through both edges.
+  wire rsp_take = rsp_valid && rsp_ready_status && gate_enable;
+
   always @(posedge clk) begin
     if (!clk_reset_n) begin
       engine_reset <= 1'b1;
@@ -147,6 +153,7 @@ module aon_ctrl #(
       drain_count <= 4'd0;
       drained_ack <= 1'b0;
       gate_enable <= 1'b0;
+      rsp_taken <= 1'b0;
       clk_up <= 1'b0;
     end else begin
       clk_up <= 1'b1;
@@ -182,8 +189,9 @@ module aon_ctrl #(
 
       // The engine clock runs through the reset release, the clamp opening, a drain and any engine register access.
       // The reset term counts only once the sequencer has let the reset go, so no clock enters an unpowered engine.
+      rsp_taken <= rsp_take;
       gate_enable <= (engine_reset && !hold_reset) || (open_wanted && !clamp_open) || busy || engine_access
-                     || (stop && !drained_ack);
+                     || (stop && !drained_ack) || rsp_take || rsp_taken;
     end
   end
 
@@ -191,7 +199,9 @@ module aon_ctrl #(
   // Each clamp group has its own copy of clamp_open, so that the flow can place it beside its clamps. A copy holds
   // itself rather than following the open counter, so synthesis sees a different flop in each and keeps them all.
   // Every copy equals clamp_open in every cycle, since they share its reset and its open and close terms. Like
-  // clamps_open, each group enable closes at once with rst_n and is held open by scan_mode.
+  // clamps_open, the enables of the port groups close at once with rst_n, and every enable is held open by scan_mode.
+  // The last group feeds the base table and the read data, which keep their contents through rst_n. Its enable
+  // closes only at a clk edge, so no input of the base macro changes between edges.
   always @(posedge clk) begin
     if (!clk_reset_n) begin
       clamp_copy <= {CLAMP_COPIES{1'b0}};
@@ -200,7 +210,9 @@ module aon_ctrl #(
     end
   end
 
-  assign clamp_groups_open = (clamp_copy & {CLAMP_COPIES{clk_reset_early_n}}) | {CLAMP_COPIES{scan_mode}};
+  wire [CLAMP_COPIES-1:0] close_early_n = {1'b1, {(CLAMP_COPIES - 1){clk_reset_early_n}}};
+
+  assign clamp_groups_open = (clamp_copy & close_early_n) | {CLAMP_COPIES{scan_mode}};
 
   assign clamp_state = clamp_open;
   // rst_n resets the DMA engine and the other clk ports too, so its assertion may close the clamps at once.

@@ -13,9 +13,7 @@ module reg_cdc (
   output wire [31:0] response_data,
   // CLK HALF
   input  wire        clk,
-  input  wire        clk_reset_early_n,
-  input  wire        clk_reset_n,
-  input  wire        reg_reset_early_n,      // reg_rst_n on clk
+  input  wire        clk_reset_n,            // rst_n on clk, asserted at a clk edge
   input  wire        reg_reset_clk_n,        // reg_rst_n on clk, asserted at a clk edge
   output reg         access_valid,
   output reg         access_write,
@@ -109,14 +107,12 @@ module reg_cdc (
   assign response_data = access_rdata;
 
   // CLK HALF
-  // The toggles take the resets that assert at once, so a toggle cleared on one side is never taken as a request
-  // or an acknowledge on the other. The held fields take the edge-aligned resets of aon_ctrl, which reads them,
-  // and load only outside the early resets, so they stay put while aon_ctrl finishes an access.
-  wire toggle_reset = !clk_reset_early_n || !reg_reset_early_n;
-  wire request_event = !toggle_reset && request_sync != request_seen;
+  // Every flop of this half takes the edge-aligned resets, as aon_ctrl does. The held fields reach the address and
+  // data pins of the base macro, so a reset that asserts between edges must not cut a load of them in half.
+  wire request_event = request_sync != request_seen;
 
   always @(posedge clk) begin
-    if (toggle_reset) begin
+    if (!clk_reset_n || !reg_reset_clk_n) begin
       request_seen <= 1'b0;
       access_valid <= 1'b0;
       ack_toggle <= 1'b0;

@@ -33,7 +33,8 @@ add_pst_state engine_off -pst a2a_pull_states -state {on off on}
 # The clamps are in the RTL, so no isolation cell is to be inserted. Every output of u_engine passes an
 # iso_clamp instance in PD_AON, one AND2x2 per bit, whose other input is its group's clamp enable. Every
 # group's enable equals clamps_open: the clamp_open flop of u_aon_ctrl or one of its copies, cut at once by
-# rst_n, or scan_mode in test. A closed clamp reads 0.
+# rst_n, or scan_mode in test. The group of the base table, register and status outputs is cut by its copy alone,
+# at a clk edge. A closed clamp reads 0.
 # The ends of the engine scan chains reach scan_out through an AND2x2 with scan_mode in PD_AON, which the
 # scan stitching adds, so they read 0 whenever scan_mode is 0.
 set_isolation iso_engine -domain PD_ENG -applies_to outputs -clamp_value 0 \
