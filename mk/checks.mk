@@ -13,7 +13,7 @@ SLVT_INPUT ?= $(PLACED_DB)
 export FLOORPLAN_DB SCAN_CHAINS
 
 .PHONY: ci ci-bench ci-flow ci-early ci-floorplan ci-synth-repro check-flow-logs check-floorplan \
-  check-floorplan-fault check-slvt check-slvt-fault power-sources check-synth-repro check-synth-repro-fault \
+  check-floorplan-fault check-reset-reach check-reset-reach-fault check-slvt check-slvt-fault power-sources check-synth-repro check-synth-repro-fault \
   synth-repro-first synth-repro-second
 
 # CI
@@ -65,6 +65,8 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-fault
+	$(MAKE) --no-print-directory check-reset-reach
+	$(MAKE) --no-print-directory check-reset-reach-fault
 
 # The flow's synthesis at THREADS against one at a single thread, then the fault case
 ci-synth-repro:
@@ -157,6 +159,29 @@ check-floorplan-fault:
 	@grep -q '^FAIL  chain_structure .*clocked from reg_clk' $(CHECK_BUILD)/chain_crossing.log || \
 	  { echo "check-floorplan-fault: expected chain_structure to fail"; tail -n 5 $(CHECK_BUILD)/chain_crossing.log; exit 1; }
 	@echo "check-floorplan-fault: both cases fail as expected"
+
+# EARLY RESETS
+# Sign-off's crossing check ends each reset at its synchronizer, so this check follows the synchronizer outputs
+# that assert at once through the logic to the registers and macros that they reach.
+RESET_REACH_DB ?= $(PLACED_DB)
+
+check-reset-reach:
+	RESET_REACH_INPUT=$(RESET_REACH_DB) $(CHECK_OPENROAD) scripts/reset_reach.tcl
+
+# The fault case gives the clamp of the engine's base read the rst_n synchronizer output as its enable, in a copy of
+# the database, so rst_n reaches the base macro.
+check-reset-reach-fault:
+	@mkdir -p $(CHECK_BUILD)
+	RESET_REACH_INPUT=$(RESET_REACH_DB) FAULT_DB=$(CHECK_BUILD)/reset_into_base.odb $(CHECK_OPENROAD) \
+	  tests/cases/reset_into_base.tcl
+	@if RESET_REACH_INPUT=$(CHECK_BUILD)/reset_into_base.odb $(CHECK_OPENROAD) scripts/reset_reach.tcl \
+	    > $(CHECK_BUILD)/reset_into_base.log 2>&1; then \
+	  echo "check-reset-reach-fault: the base macro behind the rst_n synchronizer passed"; exit 1; \
+	fi
+	@grep -q '^reset_reach: FAIL .* reaches macro u_base_table' $(CHECK_BUILD)/reset_into_base.log || \
+	  { echo "check-reset-reach-fault: expected the base macro to fail"; tail -n 5 $(CHECK_BUILD)/reset_into_base.log; exit 1; }
+	@grep '^reset_reach: FAIL' $(CHECK_BUILD)/reset_into_base.log | grep u_base_table | head -n 2
+	@echo "check-reset-reach-fault: the base macro reached by rst_n fails as expected"
 
 # SLVT SHARE
 check-slvt:

@@ -10,11 +10,11 @@ FINAL_DB := $(FLOW_BUILD)/final.odb
 # The sign-off command and the own checks read the final database and nothing that the other writes, so the
 # sign-off command runs in the background, with its output in SIGNOFF_RUN_LOG, while the own checks run one
 # after the other. Its verdict lines are printed when it ends.
-SIGNOFF_OWN_STEPS := check-floorplan-final check-slvt-final own-checks check-ir own-faults check-ir-fault \
-  check-slvt-fault
+SIGNOFF_OWN_STEPS := check-floorplan-final check-slvt-final check-reset-reach-final own-checks check-ir own-faults \
+  check-ir-fault check-slvt-fault check-reset-reach-final-fault
 SIGNOFF_RUN_LOG := $(FLOW_BUILD)/signoff_run.log
 
-.PHONY: signoff signoff-run check-floorplan-final check-slvt-final
+.PHONY: signoff signoff-run check-floorplan-final check-slvt-final check-reset-reach-final check-reset-reach-final-fault
 
 signoff: final
 	@echo "signoff: signoff-run, in the background (log $(SIGNOFF_RUN_LOG))"; \
@@ -51,3 +51,9 @@ check-floorplan-final:
 
 check-slvt-final:
 	SLVT_INPUT=$(FINAL_DB) $(CHECK_OPENROAD) scripts/slvt_share.tcl
+
+check-reset-reach-final:
+	$(MAKE) --no-print-directory check-reset-reach RESET_REACH_DB=$(FINAL_DB)
+
+check-reset-reach-final-fault:
+	$(MAKE) --no-print-directory check-reset-reach-fault RESET_REACH_DB=$(FINAL_DB)

@@ -44,6 +44,10 @@ model = ["sim/macros/fakeram7_64x256.v"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
+to = [
+  "u_aon_ctrl.u_clk_reset_sync.u_stage*", "u_reg_cdc.u_clk_reset_sync.u_stage*",
+  "u_aon_ctrl.u_reg_reset_sync.u_stage*", "u_reg_port.u_reg_reset_sync.u_stage*",
+]
 reason = "asserted asynchronously and released through a reset synchronizer in each domain that they clear"
 
 [[crossing]]
