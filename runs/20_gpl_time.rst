@@ -65,3 +65,46 @@ Run g0 is the flow as it stands, and it gave the same figures at the global rout
 We keep the flow as it is for now. ``remove_buffers`` would bring CI near 20 minutes, but it has been judged only at
 the global route, and its setup cost on the ``dma_ready`` paths has to be seen after the detailed route and the ECO
 first. CI's 20-minute aim stays open.
+
+The buffers removed in a whole run
+----------------------------------
+
+``c8919b5`` puts ``remove_buffers`` before global placement in the flow (8,659 buffers removed), together with a
+change to the global route that reads the SDC after its first estimate on the routes (record "Run r30"). Run r30 took
+the whole flow with it, and CI ran on a clean clone of the same commit beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global placement (s)
+     - Its share
+     - Whole
+   * - r29, ``make signoff THREADS=12`` of ``3c9f27d``
+     - 1,203
+     - 3.4 times the tree stage (356 s)
+     - 8,774 s to the final database
+   * - r30, ``make signoff THREADS=12`` of ``c8919b5``, CI beside it on 3 other cores up to the detailed route
+     - 895
+     - 1.8 times the tree stage (488 s)
+     - see record "Run r30"
+   * - CI of ``fa7855d`` (``.ci/run``, 3 cores, beside r29's release run)
+     - 1,491
+     - 57% of CI
+     - 2,626 s, 6 of 6 passed
+   * - CI of ``c8919b5`` (``.ci/run``, 3 cores, beside r30)
+     - 934
+     - 42% of CI
+     - 2,214 s, 6 of 6 passed
+
+Every other stage before the detailed route also ran 1.3 to 1.6 times longer in r30 than in r29 (synthesis 172 s
+against 109, the tree 488 against 356), so the machine was slower with CI beside it; measured against the tree stage,
+global placement takes about half its former time. In CI the stage fell from 1,491 to 934 s and CI from 2,626 to
+2,214 s under the same load. Synthesis is now CI's second-largest part: 701 s on 3 cores in this CI run (459 s in the
+one before), shared with the bench and the single-thread synthesis of the reproducibility check. CI's aim of 20
+minutes is still not met on 3 cores (37 minutes). On the landing machine CI took 2,338 s before this change and
+1,267 s with it.
+
+Run r30 then failed sign-off on clock slew at the typical corner (64.3 ps against 60 ps), on the always-on registers
+along the south edge, whose tree leaves the placement had spread (record "Run r30"). ``f89c54f`` takes both changes of
+``c8919b5`` back out, so the flow is r29's again and CI's 20-minute aim stays open.

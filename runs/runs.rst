@@ -543,3 +543,26 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - 17,990.8 (sign-off); utilization 52.72% after the final stage; 470 cells changed or added by the first pass,
        4 swapped by the second
      - Run r29
+   * - r30
+     - ``make signoff THREADS=12`` in a fresh clone of ``c8919b5`` (synthesis buffers removed before global placement,
+       SDC read after the first estimate in the global route) with an empty build folder
+     - sign-off: ``SIGNOFF FAIL`` on clocks (slew 64.3 ps at TT against 60 ps)
+     - +1.0 after placement, -16.6 after the tree, -12.3 at global route, -34.5 before the ECO, +5.4 on the first
+       pass's estimate, -17.4 after its route, +3.4 after the second pass; slack passes at sign-off
+     - 0.0 after the ECO
+     - +8.6 after the tree, -8.2 at global route, +3.0 after the ECO
+     - 0
+     - detailed route 0 after iteration 15; the ECO's first route clean after one DRT-1231, its second pass needed no
+       route
+     - utilization 52.59% after the final stage; 151 hold buffers in the first pass, 5 cells swapped by the second
+     - Run r30
+   * - t1
+     - r30's build up to ``9_droute``; the first ECO pass of ``c8919b5`` with ``-skip_buffer_removal``, ``THREADS=3``
+     - ECO first pass, route
+     - +5.4 on the estimate, -14.9 after the route
+     - not read
+     - +3.0
+     - not run
+     - route clean after one DRT-1231; 4,905 s
+     - 21 resized, 5 inserted, no buffer removed, 151 hold buffers
+     - Run r30
