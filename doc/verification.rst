@@ -164,8 +164,11 @@ Runs
    * - ``stale_beats``
      - Beats of tags ``TAGS`` and above while idle, stray beats on 40 free tags among real reads with claims stopped,
        three beats of one tag that must be accepted in consecutive cycles, back-to-back beats of one tag, and one read
-       answered after 3,000 idle cycles.
-     - Response beat, B3, counterexample D
+       answered after 3,000 idle cycles. Last, ``CREDITS`` is read from the idle engine once for every cycle that
+       such a read holds ``rsp_ready`` high and once for each of the four cycles after them. Each read carries one
+       beat of tag 380, offered from its own cycle until it is accepted or ``rsp_ready`` falls, so one beat is taken
+       in the last cycle of ``rsp_ready``. ``ENG_STATUS`` must read 0x00000002 (IDLE) 300 cycles after each read.
+     - Response beat, B3, counterexample D, root clock gate
    * - ``credits``
      - Credits returned while off and in idle gaps, a read that waits for its credits and resumes within 200 cycles
        of the last one, credits returned one per cycle through a burst of claims, single credits in long gaps, the

@@ -2613,6 +2613,90 @@ module a2a_pull_tb;
     check_credits();
   endtask
 
+  // One CREDITS read of an idle engine, with one beat of a tag not in use offered from cycle offset of the read's
+  // rsp_ready window. Offset 0 offers it from before the request and offset -1 offers nothing. The beat is
+  // withdrawn once rsp_ready is low again, so the next engine access cannot take it.
+  task automatic stray_at_access_end(input int offset, input int tag, output int open_cycles, output int taken);
+    int          uid;
+    int          serial;
+    int          start;
+    int          low;
+    int          rise;
+    bit          closed;
+    bit          settled;
+    logic [31:0] status;
+
+    open_cycles = 0;
+    taken = -1;
+    uid = -1;
+
+    // idle with the gate closed
+    start = cycle;
+    low = 0;
+    while (low < 32) begin
+      @(negedge clk);
+      low = rsp_ready ? 0 : low + 1;
+      if (cycle - start > 2000) begin
+        fail("rsp_ready not low for 32 cycles with the engine idle");
+        return;
+      end
+    end
+
+    if (offset >= 0) begin
+      uid = new_record(tag);
+      rec_stale[uid] = 1'b1;
+      rec_ready[uid] = (offset == 0) ? cycle : cycle + 100000;
+      response_list.push_back(uid);
+    end
+
+    // engine read, beat held until taken or rsp_ready falls
+    serial = result_serial;
+    reg_issue(1'b0, REG_CREDITS, '0);
+    start = cycle;
+    rise = -1;
+    closed = 1'b0;
+    settled = (uid < 0);
+    while (result_serial == serial || !settled) begin
+      @(negedge clk);
+      if (rsp_ready && !closed) begin
+        if (rise < 0) begin
+          rise = cycle;
+          if (uid >= 0 && offset > 0) rec_ready[uid] = cycle + offset;
+        end
+        open_cycles++;
+      end else if (rise >= 0) begin
+        closed = 1'b1;
+      end
+      if (!settled) begin
+        if (rec_next[uid] > 0) begin
+          taken = cycle - rise - 1;
+          settled = 1'b1;
+        end else if (!rsp_ready && (rise >= 0 ? cycle >= rec_ready[uid] : result_serial != serial)) begin
+          rec_held[uid] = 1'b1;
+          settled = 1'b1;
+        end
+      end
+      if (cycle - start > 2000) begin
+        fail("engine read of CREDITS not settled after 2000 cycles");
+        break;
+      end
+    end
+    if (!result_error && result_data != 32'(credit_tally()))
+      fail($sformatf("CREDITS %0d, bench tally %0d", result_data, credit_tally()));
+    if (result_error) fail("CREDITS read failed with the engine on");
+
+    // IDLE long after the beat
+    wait_clk(300);
+    if (uid >= 0 && taken < 0) remove_response(uid);
+    reg_read(REG_ENG_STATUS, status);
+    if (verbose)
+      $display("%0.1f ns: offset %0d, rsp_ready open %0d cycles, beat taken in cycle %0d, ENG_STATUS %h", $realtime,
+               offset, open_cycles, taken, status);
+    if (status != 32'h0000_0002)
+      fail($sformatf("ENG_STATUS %h 300 cycles after a beat of tag %0d offered from cycle %0d of rsp_ready in an engine read (%0d cycles open, beat %0s), expected 00000002",
+                     status, tag, offset, open_cycles, (taken >= 0) ? $sformatf("taken in cycle %0d", taken) : "not taken"));
+  endtask
+
   // STALE BEATS
   task automatic test_stale_beats();
     int uid;
@@ -2620,6 +2704,10 @@ module a2a_pull_tb;
     int stray;
     int dropped;
     int outside [3];
+    int window;
+    int open_cycles;
+    int taken;
+    bit hit;
 
     bring_up();
     power_up(64);
@@ -2702,6 +2790,20 @@ module a2a_pull_tb;
     check_bytes(50, 4096);
     check_idle();
     check_credits();
+
+    // one beat at each cycle around the end of an engine read
+    credit_per_beat = 1'b0;
+    stray_at_access_end(-1, 380, window, taken);
+    hit = 1'b0;
+    for (int offset = 0; offset <= window + 3; offset++) begin
+      stray_at_access_end(offset, 380, open_cycles, taken);
+      if (taken == window - 1) hit = 1'b1;
+    end
+    if (window > 0 && !hit && error_count == 0)
+      fail($sformatf("bench: no stray beat taken in the last cycle (%0d) of rsp_ready", window - 1));
+    $display("stale_beats: rsp_ready open %0d cycles in an engine read, a stray beat offered at %0d offsets", window,
+             window + 4);
+    credit_per_beat = 1'b1;
   endtask
 
   // CREDITS
