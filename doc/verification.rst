@@ -651,6 +651,22 @@ The check does not cover these cases:
 - The S3 rule watches one clamp enable, the copy that drives the most clamps. The other copies equal it in the RTL,
   and at gate level they are covered only through the unknown-output check.
 
+Early resets
+------------
+
+A reset that asserts between ``clk`` edges cannot be shown by a simulation without delays, and sign-off's crossing
+check ends ``rst_n`` and ``reg_rst_n`` at the flops of their synchronizers. ``make check-reset-reach``
+(``scripts/reset_reach.tcl``) therefore follows each synchronizer output that asserts at once through the logic to
+the registers, macros and ports that it reaches. Each output may reach only the registers listed for it, all of which
+its reset clears. The ``rst_n`` output on ``clk`` reaches the port clamps, the credit counter, the engine's
+quiet-cycle flop and the first flop of its alignment stage, and never the base macro, the register read data or
+the fields of the register crossing. CI runs the check on the placed database and ``make signoff`` on the final one.
+
+On the floorplanned netlist of the RTL before ``2d87d5c`` the check failed on 143 pins, among them the base macro's
+address, enable and write pins, the register read data and the fields of the register crossing. Its fault case
+(``tests/cases/reset_into_base.tcl``) gives the clamp of the engine's base read the ``rst_n`` synchronizer output as
+its enable, and the check must then fail on the base macro.
+
 Limits
 ------
 
