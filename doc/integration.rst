@@ -152,7 +152,7 @@ has two power states, ``engine_on`` and ``engine_off``, with ``VDD`` always on.
   retention is needed, since both rails are at one voltage and the engine is reset after every power-up.
 - The regulator raises ``VDD_ENG`` when ``pwr_req`` rises and raises ``pwr_ok`` once the rail is good. It must drop
   ``pwr_ok`` when it cuts the rail after ``pwr_req`` falls. ``pwr_ok`` is synchronized on ``reg_clk`` and may change at
-  any time.
+  any time, except that it must stay at 1 from its rise until ``pwr_req`` falls.
 - Power-up: software sets ``PWR_CTRL.ON``, ``pwr_req`` rises, the sequencer waits for ``pwr_ok``, then ``PWR_SETTLE``
   ``reg_clk`` cycles (64 after reset), then releases the engine reset after at least 16 ``clk`` cycles in reset and
   opens the clamps.

@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 900 MHz (1111.1 ps)
+     - core clock, 900 MHz (1111.1 ps), supported from 166.7 MHz (6.0 ns) to 900 MHz
    * - ``rst_n``
      - in
      - 1
@@ -190,11 +190,12 @@ Credits
 receive buffer. It has no handshake. The engine keeps the count in a 16-bit counter on the always-on side that is 0
 after ``rst_n`` and that counts while the engine clock is gated or the engine is off. The credit source must grant its
 whole pool again after ``rst_n`` and return no credit for beats of reads issued before the reset, and the pool must
-not exceed 65,535. A read is issued only while the counter holds
-at least its beats. The credits of a read are taken in its claim cycle. ``crd_count`` is registered at the input, so
-credits returned in cycle ``c`` are in the counter from cycle ``c + 2``, and credits returned in a claim cycle can be
-used from the next claim on. If the engine is isolated (power-down or ``reg_rst_n``) while a
-claimed descriptor still waits at ``req`` unaccepted, its credits are returned to the counter.
+not exceed 65,535. The pool must hold at least the beats of the longest read posted (64 for a 4 KiB read). A read is
+issued only while the counter holds at least its beats. The credits of a read leave the counter in the first cycle
+that ``req_valid`` offers its descriptor. ``crd_count`` is registered at the input, so credits returned in cycle
+``c`` are in the counter from cycle ``c + 2``, and credits returned in a claim cycle can be used from the next claim
+on. If the engine is isolated (power-down or ``reg_rst_n``) while a claimed descriptor still waits at ``req``
+unaccepted, its credits are returned to the counter.
 
 Completion
 ^^^^^^^^^^
@@ -218,24 +219,37 @@ flight than ``INFLIGHT_CAP``. The scheduler keeps a pointer, set to ``ROTATION``
 wrapping from 255 to 0, and moves the pointer to the peer after it. One read is handed over per visit, at most one
 every two cycles.
 
-A read is in flight from its hand-over until its last beat is accepted at ``rsp``. At the ports, for every peer and at
-every cycle, the reads whose descriptor has been accepted or is being offered at ``req``, less those whose last beat
-has been accepted, never exceed ``INFLIGHT_CAP``.
+A read is in flight from its hand-over until its last beat is accepted at ``rsp``. The scheduler counts a read as
+ended for hand-overs from the fifth ``clk`` edge after the edge that accepts its last beat. A peer held back by
+``INFLIGHT_CAP`` therefore raises ``req_valid`` for its next read at the eighth edge after that edge at the earliest.
+At the ports, for every peer and at every cycle, the reads whose descriptor has been accepted or is being offered at
+``req``, less those whose last beat has been accepted, never exceed ``INFLIGHT_CAP``. A write that lowers
+``INFLIGHT_CAP`` below a peer's reads in flight holds the peer's hand-overs until its reads in flight fall below the
+new value. The rule at the ports applies to reads handed over after that write is acknowledged.
 
 Issue
 ^^^^^
 
 The engine offers a descriptor at ``req`` once a tag is free, the quiet time is over and the credit counter holds the
-read's beats. ``req_valid`` is low for at least one cycle after each accepted descriptor. Tags are claimed one at a time. A tag freed by a last beat accepted at edge ``e`` can be carried by a
-descriptor accepted at edge ``e + 9`` at the latest, if ``req_ready`` is high and no other claim competes for it. The
-engine issues a read every two cycles while tags and credits last.
+read's beats. Descriptors leave at ``req`` in the order of their hand-overs. With no descriptor waiting at ``req``,
+``req_valid`` rises at most 3 cycles after the cycle in which ``crd_count`` returns the credit that completes the
+read's beats, 4 cycles after the cycle that accepts the last beat freeing a tag, and 4 cycles after the last cycle of
+the quiet time. ``req_valid`` is low for at least one cycle after each accepted descriptor. Tags are claimed one at a
+time. A tag freed by a last beat accepted at edge ``e`` can be carried by a descriptor accepted at edge ``e + 9`` at
+the latest, if ``req_ready`` is high and no other claim competes for it. The engine issues a read every two cycles
+while tags and credits last.
 
 Responses and placement
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-With ``dma_ready`` held high the engine accepts and places one beat per cycle without a gap. When ``dma_ready`` is
-low, ``rsp_ready`` falls early enough that no accepted beat is lost or reordered. With ``dma_ready`` high nine cycles
-in ten, beats are placed at the rate offered.
+With ``dma_ready`` and ``cpl_ready`` held high the engine accepts and places one beat per cycle without a gap while
+every read has two beats or more. Each read end makes a byte-count update, and updates leave at most one per two
+cycles. Read ends that come faster are taken at full rate until the update queue is full, and then ``rsp_ready`` is
+held low. One-beat reads of different peers answered back to back are taken in runs of 15, with ``rsp_ready`` low for
+21 cycles between runs. ``rsp_ready`` is also held low while three or more completions wait at ``cpl``.
+
+When ``dma_ready`` is low, ``rsp_ready`` falls early enough that no accepted beat is lost or reordered. With
+``dma_ready`` high nine cycles in ten, beats are placed at the rate offered.
 
 After a reset of the engine (``rst_n``, or a power-up), responses to reads issued before it may still arrive. They are
 dropped as beats of tags not in use. No tag is claimed until ``QUIET_TIME`` consecutive cycles have passed in which
@@ -252,7 +266,7 @@ for one ``reg_clk`` cycle, which carries ``reg_rdata`` and ``reg_err``. ``reg_re
 ``reg_clk`` at which ``reg_ack`` is low, and a request begins when it is sampled high with no request in progress. The
 master may keep ``reg_req`` high after the acknowledge to start its next request, with the new address and data from
 the cycle after ``reg_ack``. ``reg_rdata`` is 0 for writes and for failed accesses. ``reg_ack`` comes within 64
-``reg_clk`` cycles of the start of a request while ``clk`` runs at its nominal rate.
+``reg_clk`` cycles of the start of a request at any ``clk`` rate in the supported range.
 
 Errors
 ^^^^^^
@@ -280,6 +294,8 @@ left by the access before it, and then the code is 0x00.
 When several apply, 0x06 wins over 0x05, and 0x05 over 0x07. An access that fails with 0x05, 0x06 or 0x07 has no
 effect and is acknowledged within 4 ``reg_clk`` cycles of its start, except an access already crossing into the
 ``clk`` domain when ``rst_n`` falls, which ends with 0x07 within 64 cycles. Such an access never waits for the engine.
+An access that starts after ``rst_n`` falls but before ``STATUS.CLK_UP`` reads 0 (up to 3 ``clk`` cycles and 2
+``reg_clk`` cycles later) may still cross, and it ends with 0x07 within 4 cycles of its start.
 A ``BASE_HI`` write that ends so may have reached the base table before the reset, because only its acknowledge is
 lost, so that base then holds either its old or its new value. An engine register write that ends so has no lasting
 effect, since the reset clears the engine.
@@ -422,8 +438,10 @@ Addresses are byte addresses of 32-bit registers. Reserved bits read 0 and ignor
 - ``STATUS.PSTATE`` is the power state (see below), ``CLK_UP`` is 1 when the ``clk`` domain is out of reset as seen by
   the register port, and ``PWR_OK`` is ``pwr_ok`` after its synchronizer.
 - ``ENG_STATUS.QUIET`` is 1 while the quiet time holds claims. ``IDLE`` is 1 when no tag is in use, no descriptor is
-  waiting and the response path, staging and completion queues are empty. ``STOPPING`` is 1 while a power-down is
-  draining the engine. ``ACTIVE_PEERS`` counts the active peers.
+  waiting and the response path, staging and completion queues are empty. ``STOPPING`` reads 0, because it is 1 only
+  while a power-down drains the engine and ``ENG_STATUS`` can be read only in ON. ``ACTIVE_PEERS`` counts the active
+  peers.
+- A write of ``QUIET_TIME`` applies at once to a quiet time that is running.
 - ``CREDITS`` is the credit counter, sampled when the read reaches the ``clk`` domain.
 - A write of ``POST`` takes the post when the peer is below ``PEER_COUNT``, is not active, and ``POST_LENGTH`` is not 0.
   The peer's cursor is then the ``POST_*`` values, its bytes placed are 0, and it is active until its completion enters
@@ -495,6 +513,11 @@ sequencer runs on ``reg_clk``.
      - ``pwr_ok`` is sampled 0 (to OFF)
 
 - Every state other than ON counts as off for registers that need the engine.
+- A ``PWR_CTRL`` write that sets ON in OFF raises ``pwr_req`` in the ``reg_clk`` cycle after its acknowledge. A write
+  that clears ON in ON moves the state out of ON in the cycle after its acknowledge. No read is handed over after the
+  third ``clk`` edge that follows this change, and reads already handed over are still issued in DRAIN.
+- The regulator must hold ``pwr_ok`` at 1 from its rise until ``pwr_req`` falls, because the sequencer samples it only
+  in WAIT_OK and WAIT_LOW.
 - The clamps hold every engine output at 0: ``rsp_ready``, ``dma_valid``, ``req_valid``, ``cpl_valid`` and their fields
   read 0 while the engine is isolated. They close and open at a ``clk`` edge, so a transfer at the ports happens whole
   or not at all.
@@ -507,8 +530,8 @@ Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through a synchronizer in their own domain. Each
-must be held low for at least 4 ``reg_clk`` cycles (20 ns) with both clocks running. They may be asserted alone or
-together, at any time.
+must be held low for at least 4 ``reg_clk`` cycles (20 ns) and at least 18 ``clk`` cycles, with both clocks running.
+They may be asserted alone or together, at any time.
 
 A reset of ``rst_n`` alone clears the engine and the ``clk`` side of the always-on logic: the credit counter is 0, the
 base staging register is cleared, and the base table keeps its contents. While ``clk`` is in reset, accesses that need
@@ -519,7 +542,8 @@ base staging register is cleared, and the base table keeps its contents. While `
 A reset of ``reg_rst_n`` alone clears the register port and the power sequencer. Within 4 ``clk`` cycles of
 ``reg_rst_n`` falling, the clamps are closed and the engine reset is asserted. ``pwr_req`` falls after that, within 16
 ``reg_clk`` cycles of ``reg_rst_n`` falling. After the release, the engine is off (WAIT_LOW, then OFF once ``pwr_ok`` is
-sampled 0), ``STATUS.CODE`` is 0x00 and ``PWR_CTRL`` is 0. The credit counter keeps counting.
+sampled 0), ``STATUS.CODE`` is 0x00 and ``PWR_CTRL`` is 0. The credit counter keeps counting, and the base staging
+register keeps its value.
 
 No port accepts a transfer while the logic behind it is in reset: ``rsp_ready`` is 0 while the engine is in reset or
 isolated, ``reg_ack`` is 0 while the register port is in reset, and ``crd_count`` is ignored while ``rst_n`` holds the
@@ -575,9 +599,9 @@ Where requests meet
    * - A byte-count update against a register read of the same peer
      - The read returns the count before or after the update, whole; the order is free
    * - A power-down command with a register access pending
-     - The clamps close only once no engine register access is pending; the access completes normally
+     - Cannot occur at the ports, because the register port runs one access at a time
    * - A register access to the engine while the power state leaves ON
-     - Taken if the state was ON when the access started; later accesses complete with 0x07
+     - Cannot occur at the ports, because an engine access started after the power-down write ends with 0x07
    * - Two response beats of one tag in consecutive cycles
      - Both are placed, at consecutive host addresses
    * - A last beat and a hand-over of the same peer in one cycle

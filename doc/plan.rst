@@ -143,8 +143,9 @@ Main sizes
   after a power-up (16,384 beats, 18.2 us) cannot outlast it.
 - Descriptor. The tag needs 9 bits for up to 384 tags, the length 13 bits for 4096, and the address 58 bits, since
   remote addresses are 64-byte aligned.
-- Tag reuse. The last beat is accepted at cycle 0, R2 frees the tag at cycle 2, the candidate register holds it at
-  cycle 3, the claim is at cycle 4 and ``req_valid`` shows the tag at cycle 5. The limit is 9 cycles.
+- Tag reuse. The last beat is accepted at cycle 0, R2 frees the tag at cycle 2, the candidate register holds it and
+  the claim is made at cycle 3, and ``req_valid`` shows the tag at cycle 4, so with ``req_ready`` high the descriptor
+  is accepted at the end of cycle 4. The limit is 9 cycles.
 - Resets. Each reset must be low for 4 ``reg_clk`` cycles (20 ns, 18 ``clk`` cycles) with both clocks running. The
   reset synchronizers assert at once and release on their second edge.
 
