@@ -119,8 +119,9 @@ missed by 1.7 ps on two internal endpoints and by 0.6 ps at one output (record "
      - ``rsp_valid`` arrives 500 ps after the mean clock but the root gate samples about 300 ps earlier, a slack of
        about -150 ps.
      - serious
-     - ``rsp_valid`` is no enable term, since a legal response always has its tag in use, and ``rsp_ready`` is held
-       low while the gate is closed.
+     - ``rsp_valid`` never reaches the gate directly, since a legal response always has its tag in use, and
+       ``rsp_ready`` is held low while the gate is closed. It enters only the enable register, as the term of a beat
+       taken at the pin, which holds the clock until busy follows the beat.
      - placed and routed timing of the gate's enable; bench run ``stale_beats``
      - bench passes, runs r14, r24, r25, r27 and r29. Sign-off's routed timing of r25 and of r29 passes setup and
        hold in every mode (records "Run r25" and "Run r29"); r24 had missed setup by 11.2 ps on 26 endpoints and r27

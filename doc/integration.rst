@@ -148,7 +148,7 @@ counter, the root clock gate and the output clamps. ``PD_ENG`` on ``VDD_ENG`` is
 has two power states, ``engine_on`` and ``engine_off``, with ``VDD`` always on.
 
 - Isolation is in the RTL. Every engine output passes an ``AND2x2_ASAP7_75t_R`` on ``VDD`` whose other input is its
-  group's clamp enable (855 clamps, clamp value 0), so no isolation cell is to be inserted. No level shifter or
+  group's clamp enable (856 clamps, clamp value 0), so no isolation cell is to be inserted. No level shifter or
   retention is needed, since both rails are at one voltage and the engine is reset after every power-up.
 - The regulator raises ``VDD_ENG`` when ``pwr_req`` rises and raises ``pwr_ok`` once the rail is good. It must drop
   ``pwr_ok`` when it cuts the rail after ``pwr_req`` falls. ``pwr_ok`` is synchronized on ``reg_clk`` and may change at
@@ -216,14 +216,15 @@ Resets
      - Domain it clears
      - Minimum low time
    * - ``rst_n``
-     - the ``clk`` domain: engine, credit counter, base staging register, clamps closed at once
+     - the ``clk`` domain: engine, credit counter, base staging register; the output clamps close at once
      - 4 ``reg_clk`` cycles (20 ns) with both clocks running
    * - ``reg_rst_n``
      - the register port and the power sequencer; powers the engine down
      - 4 ``reg_clk`` cycles (20 ns) with both clocks running
 
 Both may be asserted asynchronously, alone or together, and are released through a synchronizer in each domain they
-clear. The design itself needs ``rst_n`` low for 2 ``reg_clk`` cycles and ``reg_rst_n`` for one ``reg_clk`` edge, so
+clear. The base table keeps its contents through both, and no input of its macro follows a reset between ``clk``
+edges. The design itself needs ``rst_n`` low for 2 ``reg_clk`` cycles and ``reg_rst_n`` for one ``reg_clk`` edge, so
 the specification's 4 cycles leave a factor of two. ``rst_n`` must also reset the DMA engine, the request sink, the
 completion sink and the credit source, because the block clamps its ``clk`` outputs at once on it. After ``rst_n`` the
 credit source grants its whole pool again, from the fourth ``clk`` edge after the release on, and returns no credit

@@ -215,12 +215,17 @@ Clocks and resets
 arm gates the whole engine tree. Its registered enable is high during the engine reset release, while the clamps
 open, while the engine reports busy, while a register access to the engine is pending, and through a drain. Busy
 covers the quiet time, active peers, tags in use, a prepared or waiting descriptor, and anything in the response path,
-staging or the completion path. ``rsp_valid`` is no enable term (review row B3), and ``rsp_ready`` at the pin is the
-engine's ready AND the registered enable, so no beat is taken while the engine clock is stopped. Local clock gates
-on the per-tag and per-peer banks and on the staging sideband include the reset in their enables.
+staging or the completion path. ``rsp_ready`` at the pin is the engine's ready AND the registered enable, so no beat
+is taken while the engine clock is stopped. A beat reaches busy two engine edges after it is taken, so the enable
+also holds for the edge that takes a beat and for the next one. That term is ``rsp_valid`` AND the engine's ready
+through the status clamp AND the enable, and it reaches the gate only through the enable register (review row B3).
+Local clock gates on the per-tag and per-peer banks and on the staging sideband include the reset in their enables.
 
 Each reset passes a synchronizer that asserts at once and releases on its second edge. On ``clk``, a second
-synchronizer stage aligns the release of each reset before it reaches the clamp, engine-reset and routing flops.
+synchronizer stage aligns each reset to the clock edges before it reaches the clamp, engine-reset and routing flops
+and the ``clk`` half of the register crossing. The output that asserts at once reaches only the port clamps, the
+credit counter and the engine's quiet-cycle flop, so no input of the base macro changes between ``clk`` edges.
+``make check-reset-reach`` checks this on the netlist.
 
 The engine reset leaves ``aon_ctrl`` from one flop, and inside the engine it is registered again for each region on
 the engine clock. There are 81 copies:
@@ -258,7 +263,8 @@ whatever the chain has left in the copy.
    * - Event
      - Effect, from the RTL bench runs of the always-on units
    * - ``rst_n`` falls
-     - clamps close at once (``rst_n`` resets the DMA engine too), engine outputs 0
+     - port clamps close at once (``rst_n`` resets the DMA engine too) and those outputs read 0; the clamps of the
+       base, register and status outputs close at the third ``clk`` edge
    * - ``rst_n`` rises
      - ``crd_count`` sampled from the third ``clk`` edge and added at the fourth, ``clk`` side out of reset at the
        fourth, ``CLK_UP`` at the fifth;
@@ -430,10 +436,12 @@ port therefore reads 0 in functional use and while the engine is off.
 Clamps
 ------
 
-Every engine output passes an AND2 clamp on the always-on supply, 855 in all. One flop cannot drive them in time:
+Every engine output passes an AND2 clamp on the always-on supply, 856 in all (the engine's ``rsp_ready`` has two). One flop cannot drive them in time:
 its buffer tree along a 200 um south arm and a 245 um east arm took about 500 ps in the first placed run, and the
 AND2 into the 10 fF port load another 117 ps at the slow corner, against 578 ps for ``req_desc``. The clamp-enable flop
 ``clamp_open`` therefore has 14 copies, one for each group of at most 65 clamps: ``dma_data`` in eight groups of 64,
 ``dma_be``, ``dma_valid`` with ``dma_addr``, two groups of ``req``, ``cpl``, and the base, register and status outputs.
-Each copy keeps its own state, which Yosys would otherwise merge. Each group's enable is its copy AND the ``rst_n``
-synchronizer, OR ``scan_mode``, and every group equals the master in every cycle.
+Each copy keeps its own state, which Yosys would otherwise merge. The enable of each port group is its copy AND the
+``rst_n`` synchronizer, OR ``scan_mode``, so the ports go quiet at once with ``rst_n``. The base, register and status
+group feeds the base macro and the register read data, which keep their contents through ``rst_n``, so its enable is
+its copy OR ``scan_mode`` and closes at a ``clk`` edge. Every copy equals the master in every cycle.
