@@ -676,6 +676,10 @@ Limits
   and a beat of a read from before a reset that is held past the quiet time can wait until then.
 - ``CREDITS`` and ``BYTES[p]`` are compared exactly only when no credit and no update are moving.
 - ``ENG_STATUS.STOPPING`` is not read: a read needs the power state ON, and STOPPING is 1 only while draining.
+- Every run uses ``clk`` at 900 MHz. Below it, within the supported range, the bench itself does not hold: at 6.0 ns
+  ``short_reads`` passes its time limit, ``reset_clk`` drives a 20 ns ``rst_n`` that is shorter than 18 ``clk``
+  cycles, and ``reset_reg`` finds its traffic already done when it waits for a descriptor. These were seen in probe
+  simulations with the bench of ``c8919b5``, and the lower rates are not covered.
 - Scan mode is not driven. ``scan_en`` and ``scan_mode`` stay 0 and ``scan_in`` is random.
 - The hand-over order is checked only while ``INFLIGHT_CAP`` is above the reads of every peer (the opening burst of
   ``workload`` and the walk of ``short_reads``). With a binding cap a peer becomes eligible again at some cycle after
