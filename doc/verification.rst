@@ -314,29 +314,36 @@ withdrawn in WAIT_OK and SETTLE. No input can reach what is left, and we propose
 Mutants
 -------
 
-The mutant check draws 30 mutants over all modules and 20 more in control logic. On this RTL and bench it gave 28 of 30
-and 18 of 20 caught, after one mutant proved equivalent and one set aside by the check's rule were drawn again.
-Before the new stimulus the same draw gave 21 of 30 and 12 of 20. Every figure here comes from the
-``signoff run --only mutants`` on the final bench, apart from the "before" column, which comes from the same check
-on the bench with only the fixes described under Status on the RTL.
+The mutant check draws 30 mutants over all modules and 20 more in control logic. The latest draw is from sign-off's
+mutants check on the RTL of ``2d87d5c`` with the bench of ``4d53afa``. It caught 28 of 30 and 17 of 20, after one
+mutant (15, the reset of a queued length in the cursor) proved equivalent and was drawn again.
+
+The stimulus listed below was chosen on an earlier draw, and the list gives that draw's mutant numbers. On its RTL and
+bench that draw gave 28 of 30 and 18 of 20 caught, after one mutant proved equivalent and one set aside by the
+check's rule were drawn again. Before the new stimulus the same draw gave 21 of 30 and 12 of 20. Every figure here
+comes from the ``signoff run --only mutants`` on the final bench, apart from the "before" column, which comes from the
+same check on the bench with only the fixes described under Status on the RTL.
 
 .. list-table::
    :header-rows: 1
 
-   * - Draw
-     - Before
-     - After
+   * - Mutants drawn
+     - Earlier draw, before
+     - Earlier draw, after
+     - Latest draw
      - Bar
-   * - all modules
+   * - 30 over all modules
      - 21 of 30
      - 28 of 30
+     - 28 of 30
      - 26
-   * - control logic
+   * - 20 in control logic
      - 12 of 20
      - 18 of 20
+     - 17 of 20
      - 14
 
-The new steps catch these mutants at the ports:
+The new steps catch these mutants of the earlier draw at the ports:
 
 - scheduler walk in ``short_reads``: the pointer mask (14), the ``active`` and ``last`` flags of one peer (31, 5),
   a stray next-is-last update (100), a count that updates every cycle (103) and a peer held out of range (28), each
@@ -348,7 +355,9 @@ The new steps catch these mutants at the ports:
   address;
 - the carried bases of ``workload``: one node of the beat-address carry tree (19).
 
-Survivors (all 4 named by the check):
+The survivors of the latest draw are below, all 5 named by the check. Mutants 8, 98 and 105 also survived the earlier
+draw, 8 and 105 under the number in parentheses. The earlier draw's fourth survivor, 30 (an inverted clock into the
+flag gate of peer 61), is not in the latest draw.
 
 .. list-table::
    :header-rows: 1
@@ -357,24 +366,40 @@ Survivors (all 4 named by the check):
    * - Mutant
      - Change
      - Why no port check sees it
-   * - 7
+   * - 8 (7)
      - inverted clock into the field gate of tag 121
-     - The fields are clocked half a cycle early, and their data come from flops. Only the gate enable follows an
-       input, in a claim that a rising ``req_ready`` releases, so ``latency`` now claims every tag with ``req_ready``
-       high half the time. The mutant still survives, and we found no port check that separates it.
-   * - 30
-     - inverted clock into the flag gate of peer 61
-     - The flags are clocked half a cycle early from flops, so the only effect is that a new post makes the peer
-       eligible one cycle sooner, which the specification allows.
+     - The fields are clocked half a cycle early. Their data and the gate's enable (the claim, from
+       ``head_valid``, ``tag_ready``, the credit compare and ``req_valid``) all come from flops, so in a simulation
+       without delays the early edge loads the values that the next rising edge would. The mutant is a timing fault
+       that only the layout's timing can see. A copy of the RTL with this change gave the same value at every output
+       in every cycle of all twelve runs.
+   * - 19
+     - engine reset taken out of the enable of the R2 clock gate in the response path
+     - The R2 data flops (beat data, host address, byte-enable count, last flag, peer and beat index) keep the last
+       beat before a reset, while ``write_valid`` is cleared. They feed only the staging macros and the sideband
+       entries, which take them only in a cycle with ``write_valid`` high, after R2 has loaded a new beat. During the
+       reset the sideband word is forced to 0 ahead of the entries. A copy of the RTL with this change gave the same
+       value at every output in every cycle of all twelve runs.
    * - 98
      - read enable of tag macro 0 stuck on for the upper tag bits
      - Only beats of tags of ``TAGS`` or more read the macro in addition, and their data are replaced by the zero word
        of the tag window, so nothing that leaves the block changes.
-   * - 104
+   * - 105 (104)
      - ``BYTES`` decode taken for writes
      - Writes of ``BYTES`` end with 0x05 in the register port and never reach the engine registers.
+   * - 106
+     - copy 1 of the slice reset in ``stage_buf`` held released
+     - Slice 1 of the spare and output registers (``dma_data[63:32]`` and ``dma_be[7:4]``) is not cleared by an engine
+       reset, and its select copies agree with the shared flops again from the second edge of the reset. After the
+       reset, these two fields keep the values of the last beat loaded before it (or the start values after the
+       first reset) while ``dma_valid`` is low, and the first host write loads every slice. The interface
+       specification asks for 0 at the outputs only during a reset or isolation, where the clamps hold them, and
+       binds the ``dma`` fields only while ``dma_valid`` is high. The difference is therefore allowed, and no check
+       of the specification can see it. In a copy of the RTL with this change, every run showed these fields not 0
+       between a reset and the next host write, and every run passed.
 
-The mutants check took 4 min (237 s) with 6 threads, the bench check 34 s and the coverage check 47 s.
+The mutants check of the earlier draw took 4 min (237 s) with 6 threads, the bench check 34 s and the coverage check
+47 s. The latest draw took 498 s with 3 threads.
 
 Engine reset copies
 -------------------
@@ -411,7 +436,9 @@ figures and the same survivors.
 The five survivors are 8 (inverted clock into the field gate of tag 121, as mutant 7 above), 99 (tag macro 0 read
 for the upper tag bits, as 98), 106 (``BYTES`` decode taken for writes, as 104) and two new ones. Mutant 19 takes the
 reset out of the enable of the R2 clock gate in the response path, and mutant 107 holds the copy of output slice 1
-released. Each leaves only data flops uncleared behind a valid flag that is reset, so no port shows a difference.
+released. Each leaves only data flops uncleared behind a valid flag that is reset. Mutant 19 changes no output, and
+mutant 107 leaves ``dma_data[63:32]`` and ``dma_be[7:4]`` at their values from before the reset while ``dma_valid``
+is low, which the specification allows (section Mutants, where the same two mutants are 19 and 106).
 
 A throwaway monitor bound into the bench (not kept) counted the engine clock edges in each engine reset of
 ``reset_clk``, ``reset_reg``, ``reset_min`` and ``power_cycle``. The copies were in reset for at least 15 edges, as
