@@ -14,7 +14,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $library
   }
 }
-read_db $build_dir/11_eco2.odb
+read_db $build_dir/12_gates.odb
 set ::clock_tree_built 1
 set_parasitics
 

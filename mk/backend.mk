@@ -39,8 +39,11 @@ $(BACKEND_STAMPS)/eco: $(FLOW_BUILD)/9_droute.odb FORCE
 $(BACKEND_STAMPS)/eco2: $(FLOW_BUILD)/10_eco.odb FORCE
 	$(call flow_stamp,$(BACKEND_COMMON) $(ECO_SCRIPTS) $(FLOW_BUILD)/10_eco.odb $(FLOW_SDC),SDC=$(FLOW_SDC) ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER))
 
-$(BACKEND_STAMPS)/finish: $(FLOW_BUILD)/11_eco2.odb FORCE
-	$(call flow_stamp,$(BACKEND_COMMON) flow/finish.tcl flow/def_wire_ends.py $(FLOW_BUILD)/11_eco2.odb $(FLOW_SDC),SDC=$(FLOW_SDC))
+$(BACKEND_STAMPS)/gates: $(FLOW_BUILD)/11_eco2.odb FORCE
+	$(call flow_stamp,$(BACKEND_COMMON) flow/eco_gates.tcl $(FLOW_BUILD)/11_eco2.odb $(FLOW_SDC),SDC=$(FLOW_SDC))
+
+$(BACKEND_STAMPS)/finish: $(FLOW_BUILD)/12_gates.odb FORCE
+	$(call flow_stamp,$(BACKEND_COMMON) flow/finish.tcl flow/def_wire_ends.py $(FLOW_BUILD)/12_gates.odb $(FLOW_SDC),SDC=$(FLOW_SDC))
 
 # STAGES
 $(FLOW_BUILD)/7_cts.odb: $(BACKEND_STAMPS)/cts
@@ -64,7 +67,7 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.gds ;
 ECO_TCL ?=
 export ECO_TCL
 
-eco: $(FLOW_BUILD)/11_eco2.odb
+eco: $(FLOW_BUILD)/12_gates.odb
 
 # The route session ends with exit code 3 when it has taken off the wires of a net that the router
 # found no pin access for (DRT-1231), and then runs again in a new session, six sessions at most.
@@ -88,6 +91,11 @@ $(FLOW_BUILD)/11_eco2.odb: $(BACKEND_STAMPS)/eco2
 	$(call flow_run,11_eco2_extract,ECO_PASS=2 $(FLOW_OPENROAD) flow/eco_extract.tcl)
 	$(call flow_run,11_eco2,ECO_PASS=2 $(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_run,11_eco2_route,ECO_PASS=2 $(ECO_ROUTE_PASSES))
+
+# Clock gates whose enable is still below the second pass's aim take their SLVT twin in place,
+# since the repair leaves clock gates alone (flow/eco_gates.tcl).
+$(FLOW_BUILD)/12_gates.odb: $(BACKEND_STAMPS)/gates
+	$(call flow_run,12_gates,$(FLOW_OPENROAD) flow/eco_gates.tcl)
 
 # LAYOUT PICTURE
 # Drawn from a finished database, which this target does not build, so that it can draw
