@@ -17,6 +17,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_db $build_dir/$eco_input.odb
 # The routed layout is extracted with the platform's rules, which give one set for both
 # corners. The extractor needs its process corner named first.
+source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/${eco_name}_routed.spef

@@ -135,6 +135,7 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 set_parasitics
+source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$eco_name.spef

@@ -179,6 +179,7 @@ write_picture $build_dir/final.def $reports_dir/final.png
 
 # EXTRACTION AND TIMING
 # The extractor needs its process corner named first.
+source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef

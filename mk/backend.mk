@@ -31,7 +31,7 @@ $(BACKEND_STAMPS)/route_global: $(FLOW_BUILD)/7_cts.odb FORCE
 $(BACKEND_STAMPS)/route_detail: $(FLOW_BUILD)/8_groute.odb FORCE
 	$(call flow_stamp,$(BACKEND_COMMON) flow/route_detail.tcl $(FLOW_BUILD)/8_groute.odb,DROUTE_END_ITER=$(DROUTE_END_ITER))
 
-ECO_SCRIPTS := flow/eco_names.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl
+ECO_SCRIPTS := flow/eco_names.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/cut_resistance.tcl
 
 $(BACKEND_STAMPS)/eco: $(FLOW_BUILD)/9_droute.odb FORCE
 	$(call flow_stamp,$(BACKEND_COMMON) $(ECO_SCRIPTS) $(FLOW_BUILD)/9_droute.odb $(FLOW_SDC) $(ECO_TCL),SDC=$(FLOW_SDC) ECO_TCL=$(ECO_TCL) ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER))
@@ -43,7 +43,7 @@ $(BACKEND_STAMPS)/gates: $(FLOW_BUILD)/11_eco2.odb FORCE
 	$(call flow_stamp,$(BACKEND_COMMON) flow/eco_gates.tcl $(FLOW_BUILD)/11_eco2.odb $(FLOW_SDC),SDC=$(FLOW_SDC))
 
 $(BACKEND_STAMPS)/finish: $(FLOW_BUILD)/12_gates.odb FORCE
-	$(call flow_stamp,$(BACKEND_COMMON) flow/finish.tcl flow/def_wire_ends.py $(FLOW_BUILD)/12_gates.odb $(FLOW_SDC),SDC=$(FLOW_SDC))
+	$(call flow_stamp,$(BACKEND_COMMON) flow/finish.tcl flow/cut_resistance.tcl flow/def_wire_ends.py $(FLOW_BUILD)/12_gates.odb $(FLOW_SDC),SDC=$(FLOW_SDC))
 
 # STAGES
 $(FLOW_BUILD)/7_cts.odb: $(BACKEND_STAMPS)/cts
