@@ -566,3 +566,17 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - route clean after one DRT-1231; 4,905 s
      - 21 resized, 5 inserted, no buffer removed, 151 hold buffers
      - Run r30
+   * - r31
+     - ``make final THREADS=12`` in a fresh clone of ``db17f97`` (always-on control of ``2d87d5c``, r29's flow) with an
+       empty build folder; then ``make signoff`` at ``7145860`` (clock gate stage added)
+     - sign-off: ``SIGNOFF FAIL`` on clocks (slew 81.6 ps at TT, port skew 60.6 ps) and electrical (slew 0.364 ns at SS)
+     - +2.0 after placement, -4.6 after the tree, -15.0 at global route, -28.4 before the ECO, -19.8 after its first
+       pass, -12.8 after its second, +4.5 after the clock gate swaps (flow's report); +5.4 at sign-off (SS)
+     - 0.0 at sign-off
+     - +4.7 after the tree, -2.7 at global route, +9.0 after the ECO; +9.0 at sign-off (FF)
+     - 0
+     - detailed route 0 after iteration 7; the ECO's first route clean with no DRT-1231; sign-off routing, DRC and LVS
+       pass
+     - 17,977 (sign-off); utilization 52.7%; 422 cells changed or added by the first pass, 5 swapped by the second, 6
+       clock gates swapped to SLVT
+     - Run r31
