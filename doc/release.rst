@@ -1,6 +1,11 @@
 Release 1.0
 ===========
 
+Release 1.0 stands for the RTL before ``2d87d5c``, which changed the always-on control (the clamps of the base
+table's inputs and the root clock gate). The current RTL has been through one layout, run r31, which missed sign-off on
+clock slew and signal slew (record "Run r31"), so no release covers it yet. The rest of this note describes release
+1.0 as it was built and judged.
+
 Release 1.0 of ``a2a_pull`` is commit ``84bfb69``, as built and judged by run r29 (record "Run r29"):
 ``make signoff THREADS=12`` in a fresh clone of ``3c9f27d`` with an empty build folder, pinned to 12 cores. Before its
 final stage ended, the clone took in ``84bfb69``, which empties ``signoff/pending`` and changes only the README and

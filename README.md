@@ -6,9 +6,9 @@ the DMA engine at one beat per cycle, and posts a 32-bit completion per peer. It
 with ten SRAM macros (`TAGS` = 128) and a switchable engine supply. The register port, the base table, the power
 sequencer, the credit counter and the output clamps stay on the always-on supply.
 
-![Layout of run r29](runs/r29-layout.png)
+![Layout of run r31](runs/r31-layout.png)
 
-Run r29's final database (`make signoff` of commit `3c9f27d`), drawn by `make layout-picture` with
+Run r31's final database (`make signoff` of the RTL of `2d87d5c`), drawn by `make layout-picture` with
 `scripts/layout_picture.py`. The engine domain `PD_ENG` (blue edge) holds the staging banks at its north-west and
 north-east corners with the stage buffer's cells between them, among them the sideband register file in its two
 regular arrays (green bands), the tag macro west and the cursor and byte-count row south centre. The always-on L of
@@ -19,62 +19,67 @@ the ports: responses west, DMA writes east, and the register port, requests, com
 
 ## Status
 
-Run r29 signs off (record "Run r29" in `runs/`): `make signoff THREADS=12` in a fresh clone of `3c9f27d` with an
-empty build folder, with the empty pending list of `84bfb69` pulled in before sign-off started (it differs from
-`3c9f27d` only in `signoff/pending`, this README and the run record). The sign-off command's verdict was
-`SIGNOFF PASS a2a_pull: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and every
-own check of `make signoff` passed, with each fault case failing as intended. The figures in the table below are
-r29's unless the row names another run.
+Nothing on the current RTL is signed off. The always-on control changed after release 1.0 (`2d87d5c`): the clamp
+group of the base table, register and status outputs now closes at a `clk` edge, the `clk` half of the register
+crossing takes the edge-aligned resets, so no input of the base macro follows `rst_n` between edges, and the root
+clock gate holds for a beat taken at its last edge. Release 1.0 (commit `84bfb69`, run r29, `doc/release.rst`) was
+signed off on the RTL before that change, which no longer stands.
 
-- timing: setup +4.3 ps at SS in `func` and `eng_off` (`credit_count[0]_reg` to the enable of tag 21's field gate),
-  output setup +13.4 ps, hold +6.6 ps at FF, every mode and corner on sign-off's extraction;
-- slew 0.306 ns at SS against 0.32 ns; static IR drop `VDD` 1.21%, `VDD_ENG` 1.70%, `VSS` 2.33% against 2.4%;
-- routing, DRC and LVS clean; clock slew 43.2 ps at TT; power 83.1 mW on the workload.
+Run r31 took the current RTL through a whole layout (record "Run r31"). Sign-off gave `SIGNOFF FAIL a2a_pull (not
+signed off): 25 passed; failed: clocks, electrical`:
 
-What closed setup (r27 missed by 1.7 ps, r28 by 3.6 ps): the flow reads the SDC after the parasitics, so that its
-timing equals sign-off's (`323fa72`), and the ECO's second pass swaps cells for their faster threshold-voltage twins
-in place, which keeps every wire, instead of a whole repair whose route gave back what it had gained (`3c9f27d`): in
-r29 it swapped four cells and took setup from -1.6 to +4.3 ps without a route.
+- clock slew 81.6 ps at TT against 60 ps and port skew 60.6 ps at SS against 55.6 ps, on an always-on tree leaf that
+  reaches from the south arm to the clamp-enable copies on the east arm;
+- signal slew 0.364 ns at SS against 0.32 ns on 38 pins of three nets, because the flow's extractions took vias as
+  shorts (`2098ad1` gives the cut layers the platform's resistance; not yet through a run);
+- passed: setup +5.4 ps at SS and output setup +5.6 ps, hold +9.0 ps at FF in every mode, IR drop `VDD` 1.19%,
+  `VDD_ENG` 1.70%, `VSS` 2.34% against 2.4%, routing, DRC, LVS, equivalence, the RTL match, crossings, bench,
+  coverage and mutants, and every own check of `make signoff` with its fault cases.
 
-Open: the margins are small (4.3 ps of setup, 6.6 ps of hold); the ECO's first pass still loses about 7.6 ps between
-its estimate and its route; CI's 20-minute aim (27 minutes on the landing machine, 44 minutes on 3 cores beside a run). Release 1.0 is commit `84bfb69`, on which `signoff run signoff/a2a_pull.toml --release` gave `SIGNOFF PASS` (28 passed) on r29's final database (`doc/release.rst`).
+The three failing items stand in `signoff/pending`. Sign-off's crossings check ends each reset at its synchronizer
+flops and cannot see what the synchronizer outputs reach between edges, so that item stays open as a `tool:` row,
+and `make check-reset-reach` stands in for it, in CI and in `make signoff`. CI's 20-minute aim is still open (1,767 s
+on 3 cores beside run r31 for `ad9e98f`).
 
-`make handoff` builds the views for chip integration, and the integration notes give r29's figures.
+`make handoff` builds the views for chip integration. The integration notes give r29's figures, which were measured on
+the RTL before `2d87d5c`.
 
 The table gives each target against the latest measured figure and the run that made it. Open items stand in
 `signoff/pending` with their figures, and the runs are in `runs/`.
 
 RTL freeze is declared at commit `82748a1`: every run from r3 to r19 used its RTL, and a later change to `rtl/` needs
-a reason from a report, a review row or a failing test. The engine reset copies are the one such change so far. Synthesis keeps the RTL's state encoding from `1d042f1`
+a reason from a report, a review row or a failing test. Two such changes have been made: the engine reset copies, after run r14's setup misses, and the always-on control of `2d87d5c`, after two faults found by working cases through the RTL. Before that change the reset reach check failed on the base macro and the bench run `stale_beats` failed on a beat taken at the last edge of an engine access. Synthesis keeps the RTL's state encoding from `1d042f1`
 (`synth -nofsm`), which the RTL checks of r10 and r14 confirmed.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Bench on RTL | every run passes | 16 of 16 items | run r29, sign-off `bench` |
-| Placement rate | at least 0.99 beat per cycle | 1.0 | run r29, `bench_beats_per_cycle` |
-| Read interval | at most 2 cycles | 2.0 | run r29, `bench_read_interval_cycles` |
-| Tag reuse latency | at most 9 cycles | 4 | run r29, `bench_tag_reuse_cycles` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (1 more proved equivalent), 17 of 20 | run r29, sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.46% and 98.65% | run r29, sign-off `coverage`; in CI |
+| Bench on RTL | every run passes | 16 of 16 items (with the beat at the end of an engine access in `stale_beats`) | run r31, sign-off `bench` |
+| Placement rate | at least 0.99 beat per cycle | 1.0 | run r31, `bench_beats_per_cycle` |
+| Read interval | at most 2 cycles | 2.0 | run r31, `bench_read_interval_cycles` |
+| Tag reuse latency | at most 9 cycles | 4 | run r31, `bench_tag_reuse_cycles` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (1 more proved equivalent), 17 of 20; the five survivors are traced at the ports in the test plan | run r31, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.46% and 98.65% | run r31, sign-off `coverage`; in CI |
 | Murphi models | no error, no deadlock | 38,147 and 379,108 states, no error | `make model`, commit `bfc0d7d` |
-| `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | +4.5 ps | run r29, detailed placement |
-| `clk` setup and hold after the clock tree (flow's own timing) | no negative slack | setup -7.9 ps (TNS -11.5 ps, slow), hold +0.8 ps (fast) | run r29, tree stage |
-| Global route | no overflow | 0; setup -28.1 ps (TNS -69.1 ps), hold -3.9 ps after the stage's repair, which the ECO repairs after routing | run r29 |
-| `clk` and `reg_clk` setup and hold at sign-off, every mode | no negative slack | passes: setup +4.3 ps at SS in `func` and `eng_off` (`credit_count[0]_reg` to `u_engine.u_tag_table.g_tag[21].u_field_gate.u_cell/ENA`), output setup +13.4 ps, hold +6.6 ps at FF and +27.5 ps at SS; r27 missed setup by 1.7 ps and r28 by 3.6 ps (records "Run r27" and "Run r29") | run r29, `make signoff` of `3c9f27d` |
-| RTL match | every register and output proved | 839 of 839 outputs and 23,664 of 23,665 registers proved, 0 differences in 64 random runs of 20,000 cycles | run r29, sign-off `rtl` |
-| SLVT share | at most 25% of cells | 0.5% of 109,723 cells | run r29, `make check-slvt-final` |
-| Utilization | 53% on the final layout | 52.7% (window 52.5 to 53.5%) | run r29, `make check-floorplan-final` |
+| `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | +2.0 ps | run r31, detailed placement |
+| `clk` setup and hold after the clock tree (flow's own timing) | no negative slack | setup -4.6 ps (slow), hold +4.7 ps (fast) | run r31, tree stage |
+| Global route | no overflow | 0; setup -15.0 ps (TNS -1,174 ps), hold -2.7 ps after the stage's repair, which the ECO repairs after routing | run r31 |
+| `clk` and `reg_clk` setup and hold at sign-off, every mode | no negative slack | passes: setup +5.4 ps at SS in `func` and `eng_off` (`credit_count[5]_reg` to the field gate of tag 82), output setup +5.6 ps, hold +9.0 ps at FF, after the clock gate stage took the second ECO pass's -12.8 ps to +4.5 ps | run r31, `make signoff` at `7145860` |
+| RTL match | every register and output proved | 839 of 839 outputs and 23,665 of 23,666 registers proved, 0 differences in 64 random runs of 20,000 cycles | run r31, sign-off `rtl` |
+| SLVT share | at most 25% of cells | 0.4% of 109,427 cells | run r31, `make check-slvt-final` |
+| Utilization | 53% on the final layout | 52.7% (window 52.5 to 53.5%) | run r31, `make check-floorplan-final` |
 | Outline | height 1.2 times width | 1.2000 (211.95 x 254.34 um die) | run r14, floorplan check |
 | Die area | at most 53,910 um2 (frozen with the RTL) | 53,907 um2, fixed in the floorplan from `aadbc5f` | floorplan of run r19 and of CI at `0d0440f` |
-| Clock slew at the typical corner | at most 60 ps at register clock pins | 43.2 ps (0 of 23,654 pins over), port-register spread 30.9 ps against 55.6 ps, every mode | run r29, sign-off `clocks` |
+| Clock slew at the typical corner | at most 60 ps at register clock pins | fails: 81.6 ps at `u_aon_ctrl.clamp_copy[9]_reg/CLK` (5 of 23,655 pins over), port-register spread 60.6 ps against 55.6 ps at SS (pending); r29 had 43.2 ps on the RTL before `2d87d5c` | run r31, sign-off `clocks` |
 | Synthesis reproducibility | the same netlist from the same commit | five syntheses at 1, 2 and 8 threads, one sha256; `make check-synth-repro` in CI | record "Synthesis reproducibility", `2dc6202` |
-| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs, and of `6fe7a89` (1,557 s, 1,125 s of it in global placement, the machine otherwise idle); 6 of 6 in clean clones of `5d5c5ac` (2,137 s), `985d7fc` (2,141 s) and `1c89998` (2,152 s), pinned to 3 cores beside runs r27 and r28; 6 of 6 in a clean clone of `fa7855d` (2,626 s, pinned to 3 cores beside the release run of r29) | `.ci/run` in clean clones of `f1ebef6`, `6fe7a89`, `5d5c5ac`, `985d7fc`, `1c89998` and `fa7855d` |
-| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r29: `VDD` 1.21%, `VDD_ENG` 1.70% (tag macro), `VSS` 2.33% (base macro); own check at 1.25 times, macros as the requirements count them: 1.96% (`VDD`), 1.48% (`VDD_ENG`), 1.50% (`VSS`) | run r29, `make signoff` |
-| Idle standard-cell power | at most 15% of full load | 2.1% (0.888 of 41.787 mW, typical, extracted) | run r29, `make signoff` |
-| Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes, with its four fault cases failing as intended | run r29, `make signoff`; figures of the check on r14, r24, r25, r27 and r29 in the verification plan |
-| Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the final netlists | run r29, `make signoff` |
-| Scan shift | every chain delivers its pattern | 18 of 18 chains on the final netlist | run r29, `make signoff` |
-| DRC, LVS, routing, antennas | clean | sign-off on r29: routing 0 shorts, 0 rule violations, 0 of 109,845 nets open; DRC 0 judged markers (258 rules on 115 of 572 windows); LVS 0 shorts, 0 opens; antennas not applicable (the kit has no antenna rules); the detailed router converged (0 after iteration 8), the ECO's first route ended at 0 and its second pass needed none | run r29 |
+| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs, and of `6fe7a89` (1,557 s, 1,125 s of it in global placement, the machine otherwise idle); 6 of 6 in clean clones of `5d5c5ac` (2,137 s), `985d7fc` (2,141 s) and `1c89998` (2,152 s), pinned to 3 cores beside runs r27 and r28; 6 of 6 in a clean clone of `fa7855d` (2,626 s, pinned to 3 cores beside the release run of r29); 6 of 6 in a clean clone of `ad9e98f` (1,767 s, pinned to 3 cores beside run r31) | `.ci/run` in clean clones of `f1ebef6`, `6fe7a89`, `5d5c5ac`, `985d7fc`, `1c89998` `fa7855d` and `ad9e98f` |
+| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r31: `VDD` 1.19%, `VDD_ENG` 1.70% (tag macro), `VSS` 2.34% (base macro); own check at 1.25 times: 1.96% (`VDD`), 1.52% (`VDD_ENG`), 1.56% (`VSS`) | run r31, `make signoff` |
+| Idle standard-cell power | at most 15% of full load | 2.1% (0.896 of 42.088 mW, typical, extracted) | run r31, `make signoff` |
+| Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes (856 clamps, 0 unknown outputs, 24 bases read back), with its four fault cases failing as intended | run r31, `make signoff`; figures of earlier runs in the verification plan |
+| Reset X (four-state, Icarus) | no control output unknown after reset | passes on the synthesized and the final netlists | run r31, `make signoff` |
+| Scan shift | every chain delivers its pattern | 18 of 18 chains on the final netlist | run r31, `make signoff` |
+| Signal slew | at most 0.32 ns at SS | fails: 0.364 ns at `u_engine._52891_/A`, 38 pins on three nets (pending); the flow's extraction now has the via resistance (`2098ad1`), not yet run | run r31, sign-off `electrical` |
+| Early resets | no synchronizer output that asserts at once reaches the base macro or state kept through its reset | passes on the final database; 143 pins on the RTL before `2d87d5c`; fault case fails | run r31, `make check-reset-reach` |
+| DRC, LVS, routing, antennas | clean | sign-off on r31: routing 0 shorts, 0 rule violations, 0 of 109,528 nets open; DRC 0 judged markers (258 rules); LVS 0 shorts, 0 opens; antennas not applicable (the kit has no antenna rules); the detailed router converged (0 after iteration 7), the ECO's first route ended at 0 with no DRT-1231 and its second pass needed none | run r31 |
 
 ## Layout of the repository
 
@@ -101,11 +106,12 @@ kit of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `make model` needs
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, sign-off's early checks on the placed database, the floorplan and scan check with its fault cases, and the synthesis reproducibility check with its fault case; the bench and a second synthesis run beside the flow |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, sign-off's early checks on the placed database, the floorplan and scan check and the reset reach check with their fault cases, and the synthesis reproducibility check with its fault case; the bench and a second synthesis run beside the flow |
 | `make place` | synthesis, floorplan, power grid, global placement, scan and detailed placement into `build/a2a_pull/` |
-| `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock trees, global route, detailed route, the ECO (extraction of the routed layout in a session of its own, timing repair on its SPEF, then an incremental route of a clean layout, or a whole second route of one that the route stage left with violations, in a third session; then a second pass on the first pass's routed layout that swaps cells for their faster threshold-voltage twins in place, keeps every wire and needs no route), and fill with the final database, DEF, netlist and GDS |
+| `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock trees, global route, detailed route, the ECO (extraction of the routed layout in a session of its own, timing repair on its SPEF, then an incremental route of a clean layout, or a whole second route of one that the route stage left with violations, in a third session; then a second pass on the first pass's routed layout that swaps cells for their faster threshold-voltage twins in place, keeps every wire and needs no route, then clock gates whose enable still misses the second pass's aim swapped to their SLVT twins in place), and fill with the final database, DEF, netlist and GDS |
 | `make signoff` | everything up to the GDS, then `signoff run signoff/a2a_pull.toml --record` (its figures go to `runs/signoff.csv`) in the background, beside the project's own checks on the final database, each of which runs even when an earlier one fails |
 | `make own-checks`, `make own-faults`, `make check-ir`, `make check-slvt-final`, `make check-floorplan-final` | the own checks alone: power-down four-state simulation, reset X, scan shift, idle power, IR drop at 1.25 times full-load power, SLVT share, and floorplan, utilization and scan targets, with the fault case of each |
+| `make check-reset-reach`, `make check-reset-reach-fault` | what each reset synchronizer output that asserts at once reaches through logic, on the placed database (`RESET_REACH_DB`), and its fault case; it stands in for sign-off's crossings check, which stops at the synchronizer flops (`signoff/pending`) |
 | `make model` | both Murphi models |
 | `make handoff` | the hand-off views of the final database in `build/a2a_pull/handoff/` with a manifest (see the integration notes) |
 | `make check-handoff-model`, `make check-handoff-model-fault` | the timing model in a wrapper top against flat timing of the routed database, and its fault case |
@@ -124,7 +130,7 @@ iterations 0 to 6 adds about an hour (run r16). In run r27 (12 threads) the stag
 the detailed router and the ECO and 18 in global placement, and sign-off 72 minutes more, its routing check ending
 last. In run r29 (12 threads, `3c9f27d`) they took 2 hours 26 minutes (8,774 s: 36 minutes in the detailed router,
 50 in the ECO's first pass with four route sessions, 9 in its second, 20 in global placement), and sign-off 80
-minutes more (4,776 s).
+minutes more (4,776 s). In run r31 (12 threads, the RTL of `2d87d5c`) the stages to the second ECO pass took 6,548 s on a faster machine (34 minutes in the detailed router, 21 in the ECO's first pass, 15 in global placement), and `make signoff`, with the clock gate stage and the final stage, 4,439 s more.
 
 Two scripts draw a routed run: `scripts/violation_map.tcl` maps the markers of a router report in 4.32 um bins
 (`VIOLATION_DB`, `VIOLATION_REPORT`, `VIOLATION_PNG`, run by `openroad`), and `scripts/routed_picture.py` draws M2 to
