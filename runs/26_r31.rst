@@ -89,12 +89,20 @@ Causes
   ``drain_count[0]`` at x 96 um, y 24 um and three clamp-enable copies (7, 9 and 12) at x 203 to 206 um, y 70 um, from a
   buffer at (159.8, 24.6). The clamp copies are placed beside their clamp groups on the east arm, far from every other
   always-on register, and the tree builder clustered them with the south arm. r30 failed on the same tree for the same
-  reason with other registers. A diameter limit for the always-on tree's clusters is untried.
+  reason with other registers.
+
+Trial t2 ran the tree stage on r31's detailed placement with ``-sink_clustering_max_diameter 40`` added to
+``clock_tree_synthesis`` (``THREADS=8``, a folder of its own). It left ``clknet_4_7__leaf_clk_regs`` as it was (6
+loads, 156.9 um from the lowest to the highest sink in x plus y), because that net is a level of the always-on tree's
+top, not a sink cluster. It changed only the engine tree: 1,393 fewer buffers, setup -4.7 ps and hold +0.5 ps at the
+tree stage against -4.6 and +4.7 ps. So the limit does not address the cause, and the clamp copies of the east arm
+need a branch of their own.
 
 What r31 leaves
 ---------------
 
-- The layout has to be run again: from the ECO for the extraction fix, and from the tree stage for the always-on
-  tree. Both fixes together need a whole run and a sign-off, about three hours on this machine.
+- The layout has to be run again: from the ECO for the extraction fix, and from the tree stage once the always-on
+  tree gives the east-arm clamp copies a branch of their own, which is not written yet. Both together need a run
+  from the tree stage and a sign-off, about two and a half hours on this machine.
 - The pending list has rows for the clock slew, port skew and signal slew items.
 - The clock gate stage is in the flow and was judged on this run only.

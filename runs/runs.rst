@@ -580,3 +580,13 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - 17,977 (sign-off); utilization 52.7%; 422 cells changed or added by the first pass, 5 swapped by the second, 6
        clock gates swapped to SLVT
      - Run r31
+   * - t2
+     - r31's ``6_dplace.odb``; the tree stage with ``-sink_clustering_max_diameter 40``, ``THREADS=8``
+     - clock trees
+     - -4.7 after the tree
+     - -0.0049
+     - +0.5 after the tree
+     - not run
+     - not run
+     - 1,393 fewer buffers; the always-on leaf ``clknet_4_7__leaf_clk_regs`` unchanged (156.9 um)
+     - Run r31

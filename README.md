@@ -29,7 +29,7 @@ Run r31 took the current RTL through a whole layout (record "Run r31"). Sign-off
 signed off): 25 passed; failed: clocks, electrical`:
 
 - clock slew 81.6 ps at TT against 60 ps and port skew 60.6 ps at SS against 55.6 ps, on an always-on tree leaf that
-  reaches from the south arm to the clamp-enable copies on the east arm;
+  reaches from the south arm to the clamp-enable copies on the east arm (a sink cluster limit, trial t2, did not change it);
 - signal slew 0.364 ns at SS against 0.32 ns on 38 pins of three nets, because the flow's extractions took vias as
   shorts (`2098ad1` gives the cut layers the platform's resistance; not yet through a run);
 - passed: setup +5.4 ps at SS and output setup +5.6 ps, hold +9.0 ps at FF in every mode, IR drop `VDD` 1.19%,
