@@ -38,8 +38,8 @@ signed off): 25 passed; failed: clocks, electrical`:
 
 The three failing items stand in `signoff/pending`. Sign-off's crossings check ends each reset at its synchronizer
 flops and cannot see what the synchronizer outputs reach between edges, so that item stays open as a `tool:` row,
-and `make check-reset-reach` stands in for it, in CI and in `make signoff`. CI's 20-minute aim is still open (1,767 s
-on 3 cores beside run r31 for `ad9e98f`).
+and `make check-reset-reach` stands in for it, in CI and in `make signoff`. CI's 20-minute aim is still open: 1,246 s for `a625961` with the machine otherwise idle, 1,767 s for `ad9e98f` on
+3 cores beside run r31.
 
 `make handoff` builds the views for chip integration. The integration notes give r29's figures, which were measured on
 the RTL before `2d87d5c`.
@@ -71,7 +71,7 @@ a reason from a report, a review row or a failing test. Two such changes have be
 | Die area | at most 53,910 um2 (frozen with the RTL) | 53,907 um2, fixed in the floorplan from `aadbc5f` | floorplan of run r19 and of CI at `0d0440f` |
 | Clock slew at the typical corner | at most 60 ps at register clock pins | fails: 81.6 ps at `u_aon_ctrl.clamp_copy[9]_reg/CLK` (5 of 23,655 pins over), port-register spread 60.6 ps against 55.6 ps at SS (pending); r29 had 43.2 ps on the RTL before `2d87d5c` | run r31, sign-off `clocks` |
 | Synthesis reproducibility | the same netlist from the same commit | five syntheses at 1, 2 and 8 threads, one sha256; `make check-synth-repro` in CI | record "Synthesis reproducibility", `2dc6202` |
-| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs, and of `6fe7a89` (1,557 s, 1,125 s of it in global placement, the machine otherwise idle); 6 of 6 in clean clones of `5d5c5ac` (2,137 s), `985d7fc` (2,141 s) and `1c89998` (2,152 s), pinned to 3 cores beside runs r27 and r28; 6 of 6 in a clean clone of `fa7855d` (2,626 s, pinned to 3 cores beside the release run of r29); 6 of 6 in a clean clone of `ad9e98f` (1,767 s, pinned to 3 cores beside run r31) | `.ci/run` in clean clones of `f1ebef6`, `6fe7a89`, `5d5c5ac`, `985d7fc`, `1c89998` `fa7855d` and `ad9e98f` |
+| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs, and of `6fe7a89` (1,557 s, 1,125 s of it in global placement, the machine otherwise idle); 6 of 6 in clean clones of `5d5c5ac` (2,137 s), `985d7fc` (2,141 s) and `1c89998` (2,152 s), pinned to 3 cores beside runs r27 and r28; 6 of 6 in a clean clone of `fa7855d` (2,626 s, pinned to 3 cores beside the release run of r29); 6 of 6 in a clean clone of `ad9e98f` (1,767 s, pinned to 3 cores beside run r31) and of `a625961` (1,246 s, 14 threads, the machine otherwise idle) | `.ci/run` in clean clones of `f1ebef6`, `6fe7a89`, `5d5c5ac`, `985d7fc`, `1c89998` `fa7855d`, `ad9e98f` and `a625961` |
 | Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off on r31: `VDD` 1.19%, `VDD_ENG` 1.70% (tag macro), `VSS` 2.34% (base macro); own check at 1.25 times: 1.96% (`VDD`), 1.52% (`VDD_ENG`), 1.56% (`VSS`) | run r31, `make signoff` |
 | Idle standard-cell power | at most 15% of full load | 2.1% (0.896 of 42.088 mW, typical, extracted) | run r31, `make signoff` |
 | Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes (856 clamps, 0 unknown outputs, 24 bases read back), with its four fault cases failing as intended | run r31, `make signoff`; figures of earlier runs in the verification plan |
