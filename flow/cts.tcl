@@ -192,7 +192,15 @@ foreach inst $held_gates {
 # buffers and left 34 pins over 60 ps (the rest on the DMA output slices' gated clocks, whose
 # sinks span up to 130 um), with setup, hold and the arrival spread of the clk port registers
 # unchanged (0.0 ps, +9.9 ps, 75.5 ps at the slow corner, placement estimates).
-set centred 0
+#
+# A leaf whose sinks lie in groups more than gate_gap apart is split as the engine gates are
+# above: the buffer keeps its largest group, and each further group gets a buffer of the same
+# cell on the same input net, in the middle of that group. On run r31's tree one leaf served
+# drain_count in the south arm and three clamp_open copies on the east arm, 157 um apart, from
+# a buffer left between them, and sign-off read 81.6 ps of clock slew at the typical corner on
+# the clamp copies. On r31's placement (trial t3) the split took those pins from 74.6 ps to
+# under 50 ps (typical corner, placement estimates), but left them as late as before.
+set leaves {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![string match BUF* $master_name] || [$inst getGroup] ne "NULL"} {
@@ -202,9 +210,7 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
+  set sinks {}
   set leaf 1
   set always_on 0
   foreach iterm [[$output getNet] getITerms] {
@@ -220,16 +226,203 @@ foreach inst [$block getInsts] {
       set always_on 1
     }
     lassign [$sink getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr sinks
+    lappend sinks [list $iterm $x $y]
   }
-  if {$leaf && $always_on && $sinks > 0} {
-    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-    incr centred
+  if {$leaf && $always_on && [llength $sinks] > 0} {
+    lappend leaves $inst $sinks
   }
 }
-puts "cts: $centred always-on leaf buffers moved to the middle of their sinks"
+proc group_middle {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+set centred 0
+set leaf_copies 0
+foreach {inst sinks} $leaves {
+  set groups [sink_groups $sinks [expr {$gate_gap * $dbu}]]
+  set largest 0
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    if {[llength [lindex $groups $index]] > [llength [lindex $groups $largest]]} {
+      set largest $index
+    }
+  }
+  $inst setLocation {*}[group_middle [lindex $groups $largest]]
+  incr centred
+  set feed [[$inst findITerm A] getNet]
+  foreach group [lreplace $groups $largest $largest] {
+    incr leaf_copies
+    set name [$inst getName]_copy$leaf_copies
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy findITerm Y] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[group_middle $group]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "cts: $centred always-on leaf buffers moved to the middle of their sinks, $leaf_copies copies for further sink groups"
+
+# FAR ALWAYS-ON LEAVES
+# The tree builder's upper levels of the always-on branch stand on the south arm, where the
+# delay chain that balances the branch with the engine's gated tree ends. On run r31's tree
+# the leaf buffers of the east arm's clamp_open copies hung 137 um of wire from their
+# level-3 buffer on the south arm: 106 ps of slew at their inputs and 70 ps of wire delay at
+# the slow corner (placement estimates), so the clamp copies, which drive output ports,
+# came about 30 ps after the other always-on registers, and sign-off read a port register
+# skew of 60.6 ps at SS against 55.6 ps. Splitting the leaf above does not shorten that wire.
+# Each always-on leaf buffer more than far_wire from the buffer that drives it is fed instead
+# from a repeater halfway between that buffer and the far leaves (the legalizer takes it to
+# the nearest always-on site), and the repeater takes its clock from the net, on the path
+# from the driver up to the root, at which the far leaves' clock arrives nearest to the
+# mean arrival at the other always-on leaf buffers of the same clock (slow corner, placement
+# estimates). On r31's placement (trial t4) the two repeaters took the clock two and three
+# levels up; the clamp copies' clock pins came 69 ps earlier and read under 50 ps of slew
+# at the typical corner (74.6 ps before), while the other always-on registers came about
+# 8 ps later, since the taps load the upper nets.
+set far_wire 60.0
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc leaf_clock {inst} {
+  return [lsort [lmap clock [get_property [get_pins [$inst getName]/A] clocks] {get_name $clock}]]
+}
+proc leaf_arrival {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+set aon_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 1
+  set always_on 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[string match BUF* [[$sink getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    if {[$sink getGroup] ne "NULL" && [[$sink getGroup] getName] eq "PD_AON"} {
+      set always_on 1
+    }
+  }
+  if {$leaf && $always_on} {
+    lappend aon_leaves $inst
+  }
+}
+set far_feeds [dict create]
+set near_leaves {}
+foreach inst $aon_leaves {
+  set feed [[$inst findITerm A] getNet]
+  set driver [clock_net_driver $feed]
+  if {$driver eq "NULL"} {
+    lappend near_leaves $inst
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $far_wire * $dbu} {
+    dict lappend far_feeds [$feed getName] $inst
+  } else {
+    lappend near_leaves $inst
+  }
+}
+set repeaters {}
+if {[dict size $far_feeds] > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  dict for {feed_name far} $far_feeds {
+    set feed [$block findNet $feed_name]
+    set same_clock {}
+    foreach inst $near_leaves {
+      if {[leaf_clock $inst] eq [leaf_clock [lindex $far 0]]} {
+        lappend same_clock $inst
+      }
+    }
+    set near_arrival [leaf_arrival $same_clock]
+    set driver [clock_net_driver $feed]
+    set before [leaf_arrival $far]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $far {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set name [$driver getName]_far
+    set repeater [odb::dbInst_create $block [$driver getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    foreach inst $far {
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $net
+    }
+    $repeater setLocation [expr {($driver_x + $sum_x / [llength $far]) / 2}] [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+    $repeater setPlacementStatus PLACED
+    # Taps: the feed, then the input net of each buffer above it.
+    set taps [list $feed]
+    set tap_driver $driver
+    while {[llength $taps] < 8 && $tap_driver ne "NULL" && [string match BUF* [[$tap_driver getMaster] getName]]} {
+      set above [[$tap_driver findITerm A] getNet]
+      if {$above eq "NULL"} {
+        break
+      }
+      lappend taps $above
+      set tap_driver [clock_net_driver $above]
+    }
+    set best ""
+    foreach tap $taps {
+      [$repeater findITerm A] disconnect
+      [$repeater findITerm A] connect $tap
+      estimate_parasitics -placement
+      set arrival [leaf_arrival $far]
+      set miss [expr {abs($arrival - $near_arrival)}]
+      puts [format "cts: far leaves of %s fed through %s from %s: %.1f ps (other always-on leaves %.1f ps)" \
+        $feed_name $name [$tap getName] $arrival $near_arrival]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $tap $arrival]
+      }
+      # Each tap up the path comes earlier than the one below it.
+      if {$arrival <= $near_arrival} {
+        break
+      }
+    }
+    [$repeater findITerm A] disconnect
+    [$repeater findITerm A] connect [lindex $best 1]
+    lappend repeaters [format "%s: %d leaves, fed from %s, %.1f ps at the leaf inputs, was %.1f ps" \
+      $name [llength $far] [[lindex $best 1] getName] [lindex $best 2] $before]
+  }
+}
+puts "cts: [llength $repeaters] repeaters for far always-on leaves: [join $repeaters {; }]"
 
 # Each macro gets a clock buffer of its own, placed beside the leaf buffer nearest to its
 # clock pins and driven from the same net, so that its edge comes with that of the
