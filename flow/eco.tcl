@@ -54,6 +54,7 @@ set kept_nets {}
 set split_buffers {}
 set vt_slack {}
 set grt_incremental [expr {$eco_tcl ne "" || $eco_pass != 2}]
+set keep_swapped_wires [expr {!$grt_incremental}]
 if {$eco_tcl ne ""} {
   global_route -start_incremental
   source $eco_tcl
@@ -94,6 +95,99 @@ if {$eco_tcl ne ""} {
     if {$exact >= 0} {
       break
     }
+  }
+
+  # SLEW ON THE LAYOUT'S OWN PARASITICS
+  # The first pass's design repair judges slew on placement estimates, which have no via
+  # resistance. On run r32 the flow's extraction of the final layout, with the cut layers'
+  # resistance as sign-off sets it, read up to 355 ps at SS on the loads of nets that the
+  # estimate had put below the repair's aim (drivers u_engine._2477_ and _8767_, BUFx2 with
+  # ten loads, and place11512, BUFx6f with 107), against sign-off's 0.32 ns. Here each driver
+  # of a signal net with a load over slew_aim on the layout's own SPEF at the slow corner takes
+  # the next larger cell of its kind and threshold voltage, a round at a time, with the SPEF
+  # read again after each round. A resized cell has another outline, so the incremental
+  # global route gives the nets of the changed cells guides, and the routing session routes
+  # them.
+  set slew_aim 300.0
+  set slew_resized [dict create]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/${eco_name}_routed.spef
+  }
+  set_max_transition $slew_aim [current_design]
+  for {set round 0} {$round < 6} {incr round} {
+    set report_file $build_dir/${eco_name}_slew.txt
+    report_check_types -max_slew -violators > $report_file
+    set handle [open $report_file]
+    set over {}
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+        lappend over $pin_name
+      }
+    }
+    close $handle
+    set drivers {}
+    foreach pin_name $over {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+    }
+    set drivers [lsort -unique $drivers]
+    puts "eco: slew round $round, [llength $over] pins over $slew_aim ps, [llength $drivers] drivers"
+    if {[llength $drivers] == 0} {
+      break
+    }
+    if {$round == 0} {
+      global_route -start_incremental
+      set grt_incremental 1
+    }
+    set grown 0
+    foreach inst $drivers {
+      set master_name [[$inst getMaster] getName]
+      if {![regexp {^(.+)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $master_name -> kind size vt]} {
+        continue
+      }
+      set area [get_property [lindex [get_lib_cells */$master_name] 0] area]
+      set larger {}
+      foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        if {[regexp {xp} $name] || ![regexp "^${kind}x\[0-9\]+f?_ASAP7_75t_$vt\$" $name]} {
+          continue
+        }
+        set cell_area [get_property $cell area]
+        if {$cell_area > $area} {
+          lappend larger [list $cell_area $name]
+        }
+      }
+      set larger [lsort -unique -real -index 0 $larger]
+      if {[llength $larger] == 0} {
+        continue
+      }
+      set next [lindex $larger 0 1]
+      replace_cell [get_cells [$inst getName]] $next
+      if {![dict exists $slew_resized [$inst getName]]} {
+        dict set slew_resized [$inst getName] $master_name
+      }
+      incr grown
+    }
+    if {$grown == 0} {
+      break
+    }
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build_dir/${eco_name}_routed.spef
+    }
+  }
+  dict for {name master_name} $slew_resized {
+    puts "eco: slew, $name $master_name to [[[$block findInst $name] getMaster] getName]"
   }
   rename design_is_routed ""
   rename eco_design_is_routed design_is_routed
@@ -333,7 +427,7 @@ set rerouted [dict create]
 set kept_wires 0
 foreach inst [concat $changed $moved] {
   set name [$inst getName]
-  if {!$grt_incremental && [dict exists $before $name] && ![dict exists $moved_names $name]
+  if {$keep_swapped_wires && [dict exists $before $name] && ![dict exists $moved_names $name]
       && [routing_shape [lindex [dict get $before $name] 0]] eq [routing_shape [[$inst getMaster] getName]]} {
     incr kept_wires
     continue
