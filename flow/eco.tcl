@@ -103,13 +103,16 @@ if {$eco_tcl ne ""} {
   # resistance as sign-off sets it, read up to 355 ps at SS on the loads of nets that the
   # estimate had put below the repair's aim (drivers u_engine._2477_ and _8767_, BUFx2 with
   # ten loads, and place11512, BUFx6f with 107), against sign-off's 0.32 ns. Here each driver
-  # of a signal net with a load over slew_aim on the layout's own SPEF at the slow corner takes
+  # of a signal net with a load over slew_aim on the layout's own SPEF at either corner takes
   # the next larger cell of its kind and threshold voltage, a round at a time, with the SPEF
-  # read again after each round. A resized cell has another outline, so the incremental
-  # global route gives the nets of the changed cells guides, and the routing session routes
-  # them.
+  # read again after each round; a driver that is already the largest has its loads split
+  # (below), once, since the SPEF has no wires for the new net. A resized cell has another
+  # outline, so the incremental global route gives the nets of the changed cells guides, and
+  # the routing session routes them.
   set slew_aim 300.0
   set slew_resized [dict create]
+  set slew_splits 0
+  set slew_split_drivers [dict create]
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/${eco_name}_routed.spef
   }
@@ -152,6 +155,9 @@ if {$eco_tcl ne ""} {
     }
     set grown 0
     foreach inst $drivers {
+      if {[dict exists $slew_split_drivers [$inst getName]]} {
+        continue
+      }
       set master_name [[$inst getMaster] getName]
       if {![regexp {^(.+)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $master_name -> kind size vt]} {
         continue
@@ -170,6 +176,61 @@ if {$eco_tcl ne ""} {
       }
       set larger [lsort -unique -real -index 0 $larger]
       if {[llength $larger] == 0} {
+        # Already the largest cell of its kind: its loads are split in two halves across the
+        # longer side of their box, and a copy of the driver, on the same input net, takes the
+        # half farther from it. On run r32 the first pass's repair had put a BUFx24 below the
+        # scan-enable net of the tag gates and count registers of tags 64 to 78 (74 loads in
+        # 14 by 26 um), and sign-off read up to 0.3511 ns at their pins at FF, 0.332 ns at SS.
+        set output [$inst findITerm Y]
+        set input [$inst findITerm A]
+        if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+          continue
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $iterm $x $y]
+          }
+        }
+        if {[llength $loads] < 4} {
+          continue
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set half [expr {[llength $loads] / 2}]
+        lassign [$inst getLocation] driver_x driver_y
+        set driver_coordinate [expr {$axis == 1 ? $driver_x : $driver_y}]
+        set low [lrange $loads 0 [expr {$half - 1}]]
+        set high [lrange $loads $half end]
+        set far [expr {abs([lindex $high end $axis] - $driver_coordinate) > abs([lindex $low 0 $axis] - $driver_coordinate) ? $high : $low}]
+        set name [$inst getName]_split[incr slew_splits]
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$copy findITerm A] connect [$input getNet]
+        [$copy findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+          [lindex $load 0] disconnect
+          [lindex $load 0] connect $net
+          incr sum_x [lindex $load 1]
+          incr sum_y [lindex $load 2]
+        }
+        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        # The driver keeps its place and master, so its net's old wires, which still reach
+        # the loads that moved, are taken off here.
+        if {[[$output getNet] getWire] ne "NULL"} {
+          odb::dbWire_destroy [[$output getNet] getWire]
+        }
+        dict set slew_resized $name "split from [$inst getName], [llength $far] loads"
+        dict set slew_split_drivers [$inst getName] 1
+        dict set slew_split_drivers $name 1
+        incr grown
         continue
       }
       set next [lindex $larger 0 1]
@@ -187,7 +248,11 @@ if {$eco_tcl ne ""} {
     }
   }
   dict for {name master_name} $slew_resized {
-    puts "eco: slew, $name $master_name to [[[$block findInst $name] getMaster] getName]"
+    if {[string match "split from*" $master_name]} {
+      puts "eco: slew, $name $master_name"
+    } else {
+      puts "eco: slew, $name $master_name to [[[$block findInst $name] getMaster] getName]"
+    }
   }
   rename design_is_routed ""
   rename eco_design_is_routed design_is_routed
