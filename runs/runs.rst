@@ -590,3 +590,63 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - not run
      - 1,393 fewer buffers; the always-on leaf ``clknet_4_7__leaf_clk_regs`` unchanged (156.9 um)
      - Run r31
+   * - t3
+     - r31's ``6_dplace.odb``; the tree stage with the always-on leaf split of ``8381093`` only, ``THREADS=8``
+     - clock trees
+     - +0.1 after the tree
+     - 0.0
+     - +4.7 after the tree
+     - not run
+     - not run
+     - five leaf copies; the clamp copies' clock slew under 50 ps at TT (74.6 ps on r31's tree), their arrival 60 ps
+       after the mean of the ``clk`` clock pins as before (placement estimates)
+     - Run r32
+   * - t4
+     - r31's ``6_dplace.odb``; the tree stage of ``8381093`` (leaf split and repeaters for far always-on leaves),
+       ``THREADS=8``
+     - clock trees
+     - +0.1 after the tree
+     - 0.0
+     - +4.7 after the tree
+     - not run
+     - not run
+     - two repeaters, fed two and three levels up; the clamp copies' clock pins at -6.6 to +18.6 ps from the mean of the
+       ``clk`` clock pins (r31's tree: +29.7 to +62.4 ps), the other always-on registers about 8 ps later (placement
+       estimates, slow corner)
+     - Run r32
+   * - r32
+     - ``make final THREADS=12`` and ``make signoff THREADS=12`` in a fresh clone of ``8381093``, the build seeded
+       with r31's results up to detailed placement
+     - sign-off: electrical open (slew 0.3555 ns at SS, 77 pins); slack passes
+     - +0.1 after the tree, -25.0 at global route, -44.8 before the ECO, -26.9 after its first pass, -13.7 after its
+       second, +3.2 after the clock gate swaps, +3.4 after the final stage (flow's report)
+     - 0.0 after the final stage
+     - +4.7 after the tree, -5.1 at global route, +9.0 after the ECO and at the final stage
+     - 0
+     - detailed route 0 after iteration 7; the ECO's first route clean with no DRT-1231; sign-off routing, DRC and
+       LVS pass
+     - 17,975.6 (final stage); utilization 52.7%; 387 cells changed or added by the first pass, 4 swapped by the
+       second, 6 clock gates swapped to SLVT
+     - Run r32
+   * - t5
+     - r32's ``10_eco.odb`` and its extraction; the second ECO pass of ``43b190c``, ``THREADS=3``
+     - second ECO pass (route session not ended when recorded)
+     - -13.7 after the threshold-voltage rounds
+     - not read
+     - not read
+     - not run
+     - not read
+     - three drivers sized up by the slew step (``BUFx2`` to ``BUFx3`` twice, ``BUFx6f`` to ``BUFx10``), six nets
+       left to the router; the scan-enable nets on a ``BUFx24`` left
+     - Run r32
+   * - t6
+     - r32's ``10_eco.odb`` and its extraction; the second ECO pass of ``eaf13f9`` (``eco.tcl`` only), ``THREADS=3``
+     - second ECO pass, edit session
+     - -13.7 after the threshold-voltage rounds
+     - not read
+     - not read
+     - not run
+     - not run
+     - the three resizes of t5 and one load split (37 of the 74 scan-enable loads on a copy of the ``BUFx24``); no pin
+       over 300 ps after two rounds, the split nets judged without wires
+     - Run r32
