@@ -8,7 +8,9 @@ hand-off views are used.
 
 The figures come from run r29 (``make signoff THREADS=12`` of commit ``3c9f27d`` from an empty build folder, record
 "Run r29"), read by ``make handoff`` on r29's final database, unless a figure names another run. The constraints and
-the UPF have not changed since r14. Run r29's sign-off gave ``SIGNOFF PASS`` (README, section Status). Its pins,
+the UPF have not changed since r14. Run r29's sign-off gave ``SIGNOFF PASS`` (README, section Status). These
+figures are of the RTL before ``2d87d5c``; run r33 on the current RTL (record "Run r33") has not had its views
+built. Run r29's pins,
 bumps, scan chains and drop figures are those of run r27, whose stages up to the detailed route it repeated exactly.
 
 Hand-off views

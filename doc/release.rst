@@ -2,9 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 stands for the RTL before ``2d87d5c``, which changed the always-on control (the clamps of the base
-table's inputs and the root clock gate). The current RTL has been through one layout, run r31, which missed sign-off on
-clock slew and signal slew (record "Run r31"), so no release covers it yet. The rest of this note describes release
-1.0 as it was built and judged.
+table's inputs and the root clock gate). On the current RTL, run r33 (record "Run r33") passed every sign-off check that had ended when this note was written, electrical, slack and clocks among them; routing, levels, goals and the record had not ended, so it has no verdict line yet. The
+release bars (``signoff run ... --release``) have not been run on it, and ``make handoff`` has not been run on its
+database, so no release covers the current RTL yet. The rest of this note describes release 1.0 as it was built and
+judged.
 
 Release 1.0 of ``a2a_pull`` is commit ``84bfb69``, as built and judged by run r29 (record "Run r29"):
 ``make signoff THREADS=12`` in a fresh clone of ``3c9f27d`` with an empty build folder, pinned to 12 cores. Before its

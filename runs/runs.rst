@@ -650,3 +650,15 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - the three resizes of t5 and one load split (37 of the 74 scan-enable loads on a copy of the ``BUFx24``); no pin
        over 300 ps after two rounds, the split nets judged without wires
      - Run r32
+   * - r33
+     - a fresh clone of ``eaf13f9`` (then ``f55961c``, pending list only), the build seeded with r32's results up to
+       the detailed route; ``make final`` and ``make signoff THREADS=12`` from the ECO
+     - sign-off: every check ended by the time of recording passed, electrical (19 of 19), slack and clocks among them; routing, levels, goals and the record not ended
+     - -26.9 after the ECO's first pass, -13.7 after its second, +3.2 after the clock gate swaps, +3.4 after the final
+       stage (flow's report)
+     - 0.0 after the final stage
+     - +9.0 after the ECO and at the final stage
+     - as r32
+     - the ECO's two routes clean with no DRT-1231; sign-off routing, DRC and LVS pass
+     - 17,976.1 (final stage); utilization 52.7%; three drivers sized up and one load split by the slew step
+     - Run r33
