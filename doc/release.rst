@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 stands for the RTL before ``2d87d5c``, which changed the always-on control (the clamps of the base
-table's inputs and the root clock gate). On the current RTL, run r33 (record "Run r33") passed every sign-off check that had ended when this note was written, electrical, slack and clocks among them; routing, levels, goals and the record had not ended, so it has no verdict line yet. The
+table's inputs and the root clock gate). On the current RTL, run r33 (record "Run r33") gave ``SIGNOFF PASS a2a_pull: 27 passed`` with 10 of 10 steps of ``make signoff``. The
 release bars (``signoff run ... --release``) have not been run on it, and ``make handoff`` has not been run on its
 database, so no release covers the current RTL yet. The rest of this note describes release 1.0 as it was built and
 judged.

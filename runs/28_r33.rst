@@ -46,14 +46,14 @@ r33's sign-off judges it).
 Sign-off
 --------
 
-``make signoff THREADS=12``, started at the end of the final stage: every check that had ended when this was written passed (25 groups, among them electrical, slack and clocks); routing, levels, goals and the record were still running, so no verdict line is recorded. Items as sign-off printed them, in the order they ended:
+``make signoff THREADS=12``: ``SIGNOFF PASS a2a_pull: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults, record``, and 10 of 10 steps passed. Figures: setup +3.1 ps at SS, hold +9.0 ps at FF, clock slew 59.8 ps at TT, port skew 48.4 ps at SS, IR drop 2.34%, 83.1 mW at TT, 109,398 cells. Items as sign-off printed them, in the order they ended:
 
 .. code-block:: text
 
    passed       size, structure, bench, placement, design, equiv, coverage, crossings, gatesim, rtl, power, mutants,
                 drc, grid, lvs, parasitics, electrical (19 of 19), slack (63 of 63), corners, macros, ir,
-                clocks (24 of 24), constrained, exceptions, sdc
-   not ended    routing, levels, goals, faults, record
+                clocks (24 of 24), constrained, exceptions, sdc, routing (6 of 6), goals
 
 The clock slew that sign-off's typical-corner parasitics give, read in a session of our own on r33's final database,
 is 59.8 ps at ``u_engine.u_tag_table.g_tag[89].fields[12]_reg/CLK`` against 60 ps, as in r32: the leaf of that

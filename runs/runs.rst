@@ -653,7 +653,7 @@ with run r14's setup misses as the reason; runs r20 and later use them.
    * - r33
      - a fresh clone of ``eaf13f9`` (then ``f55961c``, pending list only), the build seeded with r32's results up to
        the detailed route; ``make final`` and ``make signoff THREADS=12`` from the ECO
-     - sign-off: every check ended by the time of recording passed, electrical (19 of 19), slack and clocks among them; routing, levels, goals and the record not ended
+     - sign-off: ``SIGNOFF PASS`` (27 passed), 10 of 10 steps
      - -26.9 after the ECO's first pass, -13.7 after its second, +3.2 after the clock gate swaps, +3.4 after the final
        stage (flow's report)
      - 0.0 after the final stage

@@ -19,13 +19,10 @@ the ports: responses west, DMA writes east, and the register port, requests, com
 
 ## Status
 
-Nothing on the current RTL is signed off yet. Run r33 (record "Run r33", `make signoff THREADS=12` of `f55961c`, the ECO
-and later stages run afresh on run r32's routed layout) passed every sign-off check that had ended when this was
-written: size, structure, bench, placement, design, equivalence, coverage, crossings, gate-level simulation, the RTL
-match, power, mutants, DRC, grid, LVS, parasitics, electrical (19 of 19), slack (63 of 63), corners, macros, IR drop,
-clocks (24 of 24), constrained, exceptions and SDC, and all own steps that had ended (floorplan, SLVT, reset reach,
-power-down, reset X, scan shift, idle power, own IR and their fault cases). Routing, levels, goals and the record had
-not ended, so r33 has no verdict line yet, and neither the release bars nor `make handoff` have been run on it.
+The current RTL is signed off by `make signoff`: run r33 (record "Run r33", `make signoff THREADS=12` of `f55961c`, the
+ECO and later stages run afresh on run r32's routed layout) gave `SIGNOFF PASS a2a_pull: 27 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record`, and 10 of 10 steps passed. Sign-off figures: setup +3.1 ps at SS, hold +9.0 ps at FF, clock slew 59.8 ps at TT, port skew 48.4 ps at SS, IR drop 2.34%, 83.1 mW at TT, 109,398 cells. The release bars (`--release`) and `make handoff` have not been run on r33, so no release covers the
+current RTL yet.
 
 The always-on control changed after release 1.0 (`2d87d5c`): the clamp
 group of the base table, register and status outputs now closes at a `clk` edge, the `clk` half of the register
