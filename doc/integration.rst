@@ -219,10 +219,10 @@ Resets
      - Minimum low time
    * - ``rst_n``
      - the ``clk`` domain: engine, credit counter, base staging register; the output clamps close at once
-     - 4 ``reg_clk`` cycles (20 ns) with both clocks running
+     - 4 ``reg_clk`` cycles (20 ns) and 18 ``clk`` cycles, with both clocks running
    * - ``reg_rst_n``
      - the register port and the power sequencer; powers the engine down
-     - 4 ``reg_clk`` cycles (20 ns) with both clocks running
+     - 4 ``reg_clk`` cycles (20 ns) and 18 ``clk`` cycles, with both clocks running
 
 Both may be asserted asynchronously, alone or together, and are released through a synchronizer in each domain they
 clear. The base table keeps its contents through both, and no input of its macro follows a reset between ``clk``

@@ -589,7 +589,7 @@ Where requests meet
    * - Case
      - Outcome
    * - A tag freed and claimed in one cycle
-     - A tag freed by R2 in cycle ``c`` can be claimed from cycle ``c + 2``; a claim in cycle ``c`` takes another tag
+     - A tag freed by R2 in cycle ``c`` can be claimed from cycle ``c + 1``; a claim in cycle ``c`` takes another tag
    * - Credits returned in a claim cycle
      - Added one cycle later; the claim is decided on the count before them
    * - A register write of ``POST_*`` or ``POST`` while the engine reads that peer's cursor
