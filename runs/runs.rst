@@ -662,3 +662,16 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - the ECO's two routes clean with no DRT-1231; sign-off routing, DRC and LVS pass
      - 17,976.1 (final stage); utilization 52.7%; three drivers sized up and one load split by the slew step
      - Run r33
+   * - r34
+     - ``make signoff THREADS=12`` in a fresh clone of ``0039ad0`` with an empty build folder, nothing seeded; then
+       ``make handoff`` and the model check
+     - sign-off: ``SIGNOFF PASS`` (27 passed), 10 of 10 steps; hand-off views and model check pass
+     - +2.0 after placement, +0.1 after the tree, -25.0 at global route, -44.8 before the ECO, -26.9 after its first
+       pass, -13.7 after its second, +3.2 after the clock gate swaps, +3.4 after the final stage (flow's report);
+       +3.1 at sign-off (SS)
+     - 0.0 after the final stage
+     - +4.7 after the tree, -5.1 at global route, +9.0 after the ECO and at the final stage; +9.0 at sign-off (FF)
+     - 0
+     - detailed route 0 after iteration 7; the ECO's two routes clean with no DRT-1231; sign-off routing, DRC and LVS pass
+     - 17,976.1 (final stage); utilization 52.7%; final netlist and DEF equal to r33's
+     - Run r34
