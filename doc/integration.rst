@@ -6,12 +6,9 @@ notes are for the chip that instantiates it. The interface specification is the 
 registers. This page gives what the surrounding logic, the package and the top-level flow must provide, and how the
 hand-off views are used.
 
-The figures come from run r29 (``make signoff THREADS=12`` of commit ``3c9f27d`` from an empty build folder, record
-"Run r29"), read by ``make handoff`` on r29's final database, unless a figure names another run. The constraints and
-the UPF have not changed since r14. Run r29's sign-off gave ``SIGNOFF PASS`` (README, section Status). These
-figures are of the RTL before ``2d87d5c``; run r33 on the current RTL (record "Run r33") has not had its views
-built. Run r29's pins,
-bumps, scan chains and drop figures are those of run r27, whose stages up to the detailed route it repeated exactly.
+The figures come from run r34 (``make signoff THREADS=12`` of commit ``0039ad0`` from a clean checkout with an empty
+build folder, record "Run r34"), read by ``make handoff`` on r34's final database, unless a figure names another run.
+Run r34's sign-off gave ``SIGNOFF PASS`` (README, section Status), and these views are the signed-off block.
 
 Hand-off views
 --------------
@@ -20,10 +17,8 @@ Hand-off views
 giving each file's producer, its SHA-256 and the commit. It reads ``final.odb``, ``final.gds`` and ``final.spef`` as
 ``make final`` left them, and sign-off's report and parasitics as ``make signoff`` left them, and rebuilds nothing.
 The SPEF comes from sign-off when its report names the same ``final.odb``, and from the flow's extraction otherwise.
-The reports need sign-off's report of that database. On r14's database, from an empty folder, ``make -j2 THREADS=1
-handoff`` took 524 s on two cores at commit ``2b61052``, with nine OpenROAD sessions of 69 to 150 s each. On r27's
-database ``make -j2 handoff THREADS=2`` on three cores wrote 25 files, and on r29's it wrote the same 25 in about
-11 minutes beside the release run.
+The reports need sign-off's report of that database. On r34's database ``make -j6 handoff THREADS=2`` wrote the 25
+files in 180 s on the otherwise idle machine.
 
 .. list-table::
    :header-rows: 1
@@ -73,11 +68,11 @@ the output is clamped.
    * - Side
      - Layers
      - Ports
-     - Span in r29 (um)
+     - Span in r34 (um)
    * - west
      - M4 and M6, alternating
      - ``rsp_data``, ``rsp_hdr``, ``rsp_valid`` (M4); ``rsp_ready`` (M4) at the south end
-     - y 43.5 to 158.0; ``rsp_ready`` at 13.1
+     - y 43.3 to 158.0; ``rsp_ready`` at 13.1
    * - east
      - M4 and M6, alternating
      - ``dma_data``, ``dma_be``, ``dma_addr``, ``dma_valid`` (M6), ``dma_ready`` (M4)
@@ -119,23 +114,23 @@ net under its pad, and those feed points are sign-off's power sources.
    * - Rail
      - Bumps
      - Sign-off's feed points on M9
-     - Static drop in r29 (sign-off, limit 2.4%)
-     - Own analysis in r29 (1.25 times full-rate power, limit 3%)
+     - Static drop in r34 (sign-off, limit 2.4%)
+     - Own analysis in r34 (1.25 times full-rate power, limit 3%)
    * - ``VDD``
      - 2
      - 39
      - 1.21%
-     - 1.96%
+     - 1.98%
    * - ``VDD_ENG``
      - 9
      - 281
      - 1.70% (at the tag macro)
-     - 1.48%
+     - 1.52%
    * - ``VSS``
      - 9
      - 245
-     - 2.33% (at the base macro)
-     - 1.50%
+     - 2.34% (at the base macro)
+     - 1.56%
 
 Sign-off's feed points tile every strap of the bump's net under its 16 um pad, and the own analysis feeds each pad
 whole. Sign-off charges each macro its Liberty power plus the specification's estimate (6.1 mW for the tag macro), the
@@ -181,29 +176,30 @@ the clock edge at the port, which the SDC drives through a ``BUFx4_ASAP7_75t_R``
 and late arrival under the SDC's 5% derates, as sign-off takes it. Skew is the spread of these arrivals over the
 branch. The earliest early and the latest late arrival bound the insertion delay for hold and setup.
 
-.. csv-table:: Insertion delay and skew in run r29 (ps)
+.. csv-table:: Insertion delay and skew in run r34 (ps)
    :header: "Corner", "Clock, branch", "Sinks", "Min", "Mean", "Max", "Skew", "Earliest early", "Latest late"
 
-   slow, "``clk``, ungated", "193", 629.3, 637.6, 655.2, 25.9, 592.2, 693.9
-   slow, "``clk``, gated", "23,316", 565.5, 630.9, 671.0, 105.6, 527.5, 714.2
-   slow, "``clk``, SRAM clock pins", "10", 642.6, 671.7, 729.2, 86.7, 603.5, 773.0
-   slow, "``reg_clk``", "145", 130.6, 133.4, 135.4, 4.8, 121.3, 145.3
-   typical, "``clk``, ungated", "193", 464.3, 470.9, 485.6, 21.3, 437.2, 513.9
-   typical, "``clk``, gated", "23,316", 414.8, 460.7, 489.1, 74.3, 387.4, 520.1
-   typical, "``clk``, SRAM clock pins", "10", 465.8, 488.7, 532.6, 66.8, 437.6, 564.4
-   typical, "``reg_clk``", "145", 91.2, 94.2, 96.3, 5.1, 84.8, 103.4
-   fast, "``clk``, ungated", "193", 371.5, 377.4, 390.3, 18.8, 350.1, 412.8
-   fast, "``clk``, gated", "23,316", 330.3, 365.9, 387.6, 57.4, 308.8, 411.7
-   fast, "``clk``, SRAM clock pins", "10", 367.4, 387.0, 422.6, 55.2, 345.3, 447.8
-   fast, "``reg_clk``", "145", 70.1, 73.2, 75.4, 5.3, 65.4, 80.8
+   slow, "``clk``, ungated", "194", 615.6, 667.9, 684.4, 68.8, 580.1, 725.2
+   slow, "``clk``, gated", "23,316", 593.8, 635.7, 671.6, 77.8, 554.0, 714.8
+   slow, "``clk``, SRAM clock pins", "10", 646.4, 670.3, 723.0, 76.6, 607.5, 766.4
+   slow, "``reg_clk``", "145", 127.7, 129.7, 131.9, 4.2, 118.5, 141.6
+   typical, "``clk``, ungated", "194", 454.0, 493.9, 507.3, 53.3, 428.1, 537.2
+   typical, "``clk``, gated", "23,316", 435.8, 465.3, 491.7, 56.0, 407.3, 523.0
+   typical, "``clk``, SRAM clock pins", "10", 469.3, 489.2, 528.3, 59.0, 441.2, 560.0
+   typical, "``reg_clk``", "145", 89.1, 91.3, 93.4, 4.3, 82.7, 100.3
+   fast, "``clk``, ungated", "194", 363.6, 396.4, 407.8, 44.2, 343.0, 431.6
+   fast, "``clk``, gated", "23,316", 346.8, 370.5, 391.6, 44.8, 324.6, 416.0
+   fast, "``clk``, SRAM clock pins", "10", 371.7, 389.1, 420.3, 48.6, 349.5, 445.4
+   fast, "``reg_clk``", "145", 68.6, 71.0, 73.1, 4.4, 63.9, 78.3
 
-Run r29's ``make handoff`` read these with ``scripts/clock_insertion.tcl`` on the final database at each corner; they
-differ from r27's by 0.1 ps at most. The SRAM clock pins form their own row (the base table's on the ungated branch,
-the others behind the root gate), and ``clock_insertion.tsv`` lists each of them: at the slow corner from 642.6 ps
-(cursor macro 1) to 729.2 ps (staging bank 0 low). Over the 23,509 ``clk`` registers the branch means weighted by
-their sinks give 631.0, 460.8 and 366.0 ps at the slow, typical and fast corners, and over the ``reg_clk`` registers
-the means are 133.4, 94.2 and 73.2 ps; sign-off's mean clock arrival of r29 reads 631.0, 460.7 and 366.0 ps, and
-133.4, 94.2 and 73.2 ps.
+Run r34's ``make handoff`` read these with ``scripts/clock_insertion.tcl`` on the final database at each corner. The
+SRAM clock pins form their own row (the base table's on the ungated branch, the others behind the root gate), and
+``clock_insertion.tsv`` lists each of them: at the slow corner from 646.4 ps (staging bank 1 high) to 723.0 ps
+(staging bank 0 low). The ungated branch holds the always-on registers, among them the clamp copies at the east
+edge, which the tree feeds through repeaters tapped higher up its branches; its skew is 68.8 ps at the slow corner.
+Over the 23,510 ``clk`` registers the branch means weighted by their sinks give 636.0, 465.5 and 370.7 ps at the
+slow, typical and fast corners, and over the ``reg_clk`` registers the means are 129.7, 91.3 and 71.0 ps; sign-off's
+mean clock arrival of r34 reads 636.0, 465.5 and 370.7 ps, and 129.7, 91.3 and 71.0 ps.
 
 A chip register that talks to the block should be clocked near the block's mean arrival at that corner, because the
 port budgets count from it. In shift both clocks run at 100 MHz.
@@ -283,7 +279,7 @@ There are 18 scan chains, stitched after global placement by location. Chain ``k
 functional use and while the engine is off. The kit's scan flop has only an inverted output, so a chain inverts at
 every flop. Synchronizer flops are on no chain.
 
-.. list-table:: Scan chains in run r29
+.. list-table:: Scan chains in run r34
    :header-rows: 1
 
    * - Chains
@@ -293,11 +289,11 @@ every flop. Synchronizer flops are on no chain.
    * - 0 to 15
      - ``clk``, behind the root gate
      - ``PD_ENG``
-     - 1,311 to 1,531
+     - 1,260 to 1,576
    * - 16
      - ``clk``
      - ``PD_AON``
-     - 177
+     - 178
    * - 17
      - ``reg_clk``
      - ``PD_AON``
@@ -333,16 +329,16 @@ corner and the ``func`` SDC read without its driving cells, one corner per sessi
 with several corners loaded would give the fast model the slow clock-to-output. The model holds:
 
 - for ``clk`` and ``reg_clk``, ``min_clock_tree_path`` and ``max_clock_tree_path``, the block's early and late
-  insertion delay (509.9 and 689.4 ps for a rising ``clk`` at the slow corner of r29, without driving cell or
+  insertion delay (535.6 and 681.0 ps for a rising ``clk`` at the slow corner of r34, without driving cell or
   derates, so not the figures of the Clocks section);
 - for each input, scalar setup and hold constraints against ``clk`` or ``reg_clk``, which include the insertion delay
   inside the block;
 - for each output, clock-to-output delay and transition tables over the load, which include it too.
 
 ``write_timing_model`` writes one clock-to-output table for each output, taken from the late arrival, and a timer
-uses it for hold as well. On r14's slow views that read the early clock-to-output of ``req_valid`` 98.7 ps late,
-and of some ``dma_data`` bits over 400 ps late, so hold at the chip on the block's outputs read that much better than
-it is. The same session therefore measures the early and the late arrival of every output once the model is
+uses it for hold as well. On r34's slow views the early arrival of ``req_valid`` comes up to 203.3 ps before its
+late one, and of any output at most 456.3 ps (``dma_addr[55]``), so with the late model alone hold at the chip on the
+block's outputs would read that much better than it is. The same session therefore measures the early and the late arrival of every output once the model is
 written, and ``scripts/early_liberty.py`` writes ``a2a_pull_CORNER_early.lib``, the model with each clock-to-output
 table moved by that output's early less late arrival. Its transitions and input constraints are those of the late
 model.
@@ -350,7 +346,8 @@ model.
 To use the views, read the LEF, the late model of each analysis corner as the max library and the early model as the
 min library (in OpenSTA ``read_liberty -max`` and ``read_liberty -min``), and propagate the chip's clocks into
 ``clk`` and ``reg_clk``. With an ideal clock, OpenSTA takes the model's clock tree path off every arc: the input
-setup slack of ``crd_count[0]`` below read 950.3 ps with an ideal clock against 1440.6 ps with a propagated one.
+setup slack of ``crd_count[0]`` below reads 935.3 ps on r34's slow views with an ideal clock against 1470.9 ps with a
+propagated one.
 
 ``make check-handoff-model`` links the LEF and both slow models as the only cell of a wrapper top
 (``tests/cases/handoff_wrapper.v``) and times an input (``crd_count[0]``, port to its first register) and an output
@@ -360,51 +357,23 @@ slack differs by more than 5 ps, or if the LEF's size or signal pins differ from
 ``make check-handoff-model-fault`` presents the fast models as the slow ones and passes only if the check fails on
 the input setup arc.
 
-.. csv-table:: Model check on r14's views, slack (ps)
+.. csv-table:: Model check on r34's views, slack (ps)
    :header: "Arc", "Slow, flat", "Slow, model", "Typical, flat", "Typical, model", "Fast, flat", "Fast, model", "Fault case"
 
-   "``crd_count[0]`` setup", 1440.62, 1440.62, 1374.26, 1374.26, 1338.33, 1338.33, 1338.33
-   "``crd_count[0]`` hold", -373.56, -373.56, -293.17, -293.17, -249.07, -249.07, -249.07
-   "``req_valid`` setup", 158.55, 161.01, 425.59, 427.98, 575.06, 576.91, 576.91
-   "``req_valid`` hold", 846.61, 844.62, 613.95, 612.16, 480.90, 479.15, 479.15
+   "``crd_count[0]`` setup", 1470.89, 1470.89, 1394.49, 1394.49, 1349.89, 1349.89, 1349.89
+   "``crd_count[0]`` hold", -407.08, -407.08, -315.90, -315.90, -263.75, -263.75, -263.75
+   "``req_valid`` setup", 51.82, 52.18, 325.61, 325.97, 478.91, 479.27, 479.27
+   "``req_valid`` hold", 845.86, 845.44, 614.49, 614.10, 485.09, 484.69, 484.69
 
-.. csv-table:: Model check on r25's views, slack (ps)
-   :header: "Arc", "Slow, flat", "Slow, model", "Typical, flat", "Typical, model", "Fast, flat", "Fast, model"
-
-   "``crd_count[0]`` setup", 1544.90, 1544.90, 1441.13, 1441.13, 1381.55, 1381.55
-   "``crd_count[0]`` hold", -475.33, -475.33, -357.70, -357.70, -293.08, -293.08
-   "``req_valid`` setup", 49.96, 50.30, 349.38, 349.72, 518.88, 519.24
-   "``req_valid`` hold", 919.22, 918.84, 661.89, 661.51, 512.48, 512.09
-
-.. csv-table:: Model check on r29's views, slack (ps)
-   :header: "Arc", "Slow, flat", "Slow, model", "Typical, flat", "Typical, model", "Fast, flat", "Fast, model"
-
-   "``crd_count[0]`` setup", 1463.90, 1463.90, 1391.20, 1391.20, 1347.84, 1347.84
-   "``crd_count[0]`` hold", -399.55, -399.55, -309.73, -309.73, -259.08, -259.08
-   "``req_valid`` setup", 23.46, 23.84, 330.01, 330.35, 503.49, 503.84
-   "``req_valid`` hold", 926.33, 925.99, 667.73, 667.39, 519.24, 518.85
-
-.. csv-table:: Model check on r27's views, slack (ps)
-   :header: "Arc", "Slow, flat", "Slow, model", "Typical, flat", "Typical, model", "Fast, flat", "Fast, model"
-
-   "``crd_count[0]`` setup", 1463.90, 1463.90, 1391.20, 1391.20, 1347.84, 1347.84
-   "``crd_count[0]`` hold", -399.55, -399.55, -309.74, -309.73, -259.08, -259.08
-   "``req_valid`` setup", 23.73, 24.11, 330.21, 330.55, 503.67, 504.02
-   "``req_valid`` hold", 926.57, 926.22, 667.88, 667.54, 519.34, 518.95
-
-On r29's views the check passed at each corner (``make check-handoff-model MODEL_CORNER=slow``, ``typical``,
-``fast``), every arc within 0.39 ps, and its fault case failed on all four arcs. On r27's views the check passed at
-each corner, every arc within 0.39 ps, and its fault case failed on all four arcs.
-On r25's views it passed at each corner, every arc within 0.39 ps, and its fault case failed at the slow corner. On r14's views (first table) it passed at each corner (``MODEL_CORNER=slow``, ``typical``, ``fast``), every
-arc within 2.5 ps. Without the
-early model its ``req_valid`` hold read 945.28, 682.85 and 531.90 ps, 98.7, 68.9 and 51.0 ps optimistic. The fault
-case, the fast models against the slow flat figures, fails on all four arcs, as it must.
+On r34's views the check passed at each corner (``make check-handoff-model MODEL_CORNER=slow``, ``typical``,
+``fast``), every arc within 0.42 ps, and its fault case, the fast models against the slow flat figures, failed on all
+four arcs, as it must.
 
 The model is approximate in these ways:
 
 - ``write_timing_model`` leaves the SDC's derates out, so its arcs are nominal. The input arcs above equal flat timing
-  without derates to 0.01 ps, while flat timing with the block's 5% derates (10% on the SRAMs) read 39.0 ps less
-  setup slack and 38.2 ps less hold slack on ``crd_count[0]``. The chip must derate the block's arcs itself.
+  without derates to 0.01 ps, while flat timing with 5% derates read 42.6 ps less setup slack and 41.9 ps less hold
+  slack on ``crd_count[0]`` at r34's slow corner. The chip must derate the block's arcs itself.
 - The early model moves each output's table by one figure for each edge, measured at one load. Far from that load
   the early and late paths may differ by more or less, as the slew into the last stage differs between them.
 - It is of the ``func`` mode. ``scan_en`` and ``scan_mode`` are held at 0, so they have no arcs and ``scan_out`` is

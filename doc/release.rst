@@ -2,10 +2,12 @@ Release 1.0
 ===========
 
 Release 1.0 stands for the RTL before ``2d87d5c``, which changed the always-on control (the clamps of the base
-table's inputs and the root clock gate). On the current RTL, run r33 (record "Run r33") gave ``SIGNOFF PASS a2a_pull: 27 passed`` with 10 of 10 steps of ``make signoff``. The
-release bars (``signoff run ... --release``) have not been run on it, and ``make handoff`` has not been run on its
-database, so no release covers the current RTL yet. The rest of this note describes release 1.0 as it was built and
-judged.
+table's inputs and the root clock gate). The current RTL is signed off by run r34 (record "Run r34"): ``make signoff
+THREADS=12`` of ``0039ad0`` from a clean checkout with an empty build folder gave ``SIGNOFF PASS a2a_pull: 27
+passed`` with 10 of 10 steps of ``make signoff``, and the hand-off views that the integration notes describe are
+``make handoff`` of r34's final database, with the model check passing at each corner. The release bars (``signoff
+run ... --release``) have not been run on r34, so no release covers the current RTL. The rest of this note describes
+release 1.0 as it was built and judged.
 
 Release 1.0 of ``a2a_pull`` is commit ``84bfb69``, as built and judged by run r29 (record "Run r29"):
 ``make signoff THREADS=12`` in a fresh clone of ``3c9f27d`` with an empty build folder, pinned to 12 cores. Before its
@@ -51,8 +53,9 @@ ECO's first pass loses about 7.6 ps between its estimate and its route, which it
 threshold-voltage swaps; the ECO's route stops on DRT-1231 at scan-enable pins three times a run and starts again in
 a new session; CI takes 27 minutes on the landing machine and 44 on 3 cores beside a run, against an aim of 20.
 
-The hand-off views of r29 (``make -j2 handoff THREADS=2``, 25 files) and the model check of its timing views at all
-three corners, with its fault case, are described in the integration notes.
+Release 1.0's hand-off views are those of r29 (``make -j2 handoff THREADS=2``, 25 files). The model check of its
+timing views passed at all three corners, every arc within 0.39 ps, and its fault case failed on all four arcs. The
+integration notes give the views of run r34, on the current RTL.
 
 Known limits of the views, whatever the release: the SRAM macros are abstract (no layout, typical-only timing views),
 and their power is an estimate (in sign-off the Liberty power plus the requirements' figure, in the own analysis the
