@@ -384,7 +384,8 @@ Each domain has its own grid of M8 and M9 straps over the M1 and M2 rails, ``VDD
 the engine, and the ``VSS`` straps of both are joined in metal. pdngen lays each region's straps from that region's own
 edges, so the horizontal straps of neighbouring regions end at heights up to 0.4 um apart. The flow bridges such ends
 on M8, which carries no signal wire: ``VSS`` from the engine's east rectangle into the east arm and from the engine
-into the corner block, and both engine nets between the engine's two rectangles. Before these bridges the east arm's
+into the corner block, and both engine nets between the engine's two rectangles. A bridge's long edges line up with
+those of the straps it joins or lie at least 40 nm (M8's minimum step) inside them. Before these bridges the east arm's
 ``VSS`` reached a bump only along the arm's one M9 strap and the south arm, and sign-off read 38.5 mV (5.5%) all along
 the arm on run r24's layout. The bumps sit on a 50 um array over the die. The two
 bump sites nearest the L are ``VDD`` and the others alternate ``VDD_ENG`` and ``VSS``. The flow writes each bump's feed

@@ -192,7 +192,11 @@ foreach layer {M1 M2} {
 # points, against at most 10 mV in the engine beside it. Here two shapes of one net on a
 # horizontal layer are bridged where one ends less than max_gap before the other begins and
 # their heights overlap by at least min_overlap, over the shared height, where no shape of
-# another net lies within the spacing of wide wires. M8 carries no signal wires.
+# another net lies within the spacing of wide wires. M8 carries no signal wires. A long edge
+# of a bridge either lines up with the edge of both shapes or lies at least the layer's
+# minimum step (MINSTEP, 40 nm on M8: the kit's minimum feature length, M8.L.1) inside both,
+# so that the merged shapes have no shorter edge: straps of neighbouring regions can end at
+# heights only 1 nm apart.
 proc bridge_offset_straps {net_name layer_name max_gap min_overlap} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -221,6 +225,7 @@ proc bridge_offset_straps {net_name layer_name max_gap min_overlap} {
   set own [lsort -integer -index 0 $own]
   set limit [expr {round($max_gap * $dbu)}]
   set overlap_min [expr {round($min_overlap * $dbu)}]
+  set min_step [expr {max([$layer getMinStep], [$layer getWidth])}]
   set swire ""
   set bridges 0
   set count [llength $own]
@@ -239,13 +244,27 @@ proc bridge_offset_straps {net_name layer_name max_gap min_overlap} {
         continue
       }
       if {$best eq "" || $bx0 < [lindex $best 2]} {
-        set best [list $ax1 $low $bx0 $high]
+        set best [list $ax1 $low $bx0 $high $by0 $by1]
       }
     }
     if {$best eq ""} {
       continue
     }
-    lassign $best llx lly urx ury
+    lassign $best llx lly urx ury by0 by1
+    # Where the two shapes' edges differ by less than the minimum step, the bridge's edge moves
+    # one step inside both, so that each step between the bridge and a shape is 0 or at least
+    # the minimum step.
+    set top_step [expr {abs($ay1 - $by1)}]
+    if {$top_step > 0 && $top_step < $min_step} {
+      set ury [expr {$ury - $min_step}]
+    }
+    set bottom_step [expr {abs($ay0 - $by0)}]
+    if {$bottom_step > 0 && $bottom_step < $min_step} {
+      set lly [expr {$lly + $min_step}]
+    }
+    if {$ury - $lly < $overlap_min} {
+      continue
+    }
     # An own shape already spanning the gap at that height needs no bridge.
     set covered 0
     foreach rect $own {
