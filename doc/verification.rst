@@ -694,6 +694,27 @@ address, enable and write pins, the register read data and the fields of the reg
 (``tests/cases/reset_into_base.tcl``) gives the clamp of the engine's base read the ``rst_n`` synchronizer output as
 its enable, and the check must then fail on the base macro.
 
+Grid-layer DRC
+--------------
+
+Sign-off's ASAP7 drc runs the flow's KLayout deck on a sample of the die's 10 um windows. The grid's straps, via
+arrays and bridges are drawn by ``flow/pdn.tcl`` outside the router, and M8 and M9 carry no signal wire.
+``make check-grid-drc`` (``scripts/grid_drc.py``) therefore takes the deck from ``$FLOW_HOME`` at run time, cuts it
+to its header and its rules from M7 to V9 (60 rules), and runs it on the whole die of the final GDS. Every marker
+fails the check, except those of V6.M7.AUX.2 and V7.M8.AUX.2, which ask a via to be exactly as wide as the wire
+above it and which every via array of a strap wider than one cut breaks: these are counted and printed. The check
+also fails when the deck, its sections, KLayout or its report are missing or fail, and when the report does not
+hold one category for each rule of the cut deck.
+
+Its cases (``make check-grid-drc-cases``, in CI) draw two 1.6 um M8 straps that meet end to end
+(``tests/cases/grid_drc_step.py``): flush, they pass; with the second strap 1 nm higher, the check must fail with
+one M8.L.1 marker and no other. The check was also run on GDS files of the grid stage's shapes alone, written from
+the grid stage's database of ``fb86fdd`` and of ``ab804f2`` by a script that is not committed. Before
+``ab804f2`` it failed on one M8.L.1 marker, the 1 nm edge at (187.226, 253.269) um; after it, it passed, with 28
+V6.M7.AUX.2 and 399 V7.M8.AUX.2 markers not judged, in 70 s.
+
+The layers below M7 are read by sign-off's drc in its windows only.
+
 Limits
 ------
 

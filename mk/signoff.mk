@@ -11,7 +11,7 @@ FINAL_DB := $(FLOW_BUILD)/final.odb
 # sign-off command runs in the background, with its output in SIGNOFF_RUN_LOG, while the own checks run one
 # after the other. Its verdict lines are printed when it ends.
 SIGNOFF_OWN_STEPS := check-floorplan-final check-slvt-final check-reset-reach-final own-checks check-ir own-faults \
-  check-ir-fault check-slvt-fault check-reset-reach-final-fault
+  check-ir-fault check-slvt-fault check-reset-reach-final-fault check-grid-drc check-grid-drc-cases
 SIGNOFF_RUN_LOG := $(FLOW_BUILD)/signoff_run.log
 
 .PHONY: signoff signoff-run check-floorplan-final check-slvt-final check-reset-reach-final check-reset-reach-final-fault

@@ -99,12 +99,13 @@ kit of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `make model` needs
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, sign-off's early checks on the placed database, the floorplan and scan check and the reset reach check with their fault cases, and the synthesis reproducibility check with its fault case; the bench and a second synthesis run beside the flow |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, sign-off's early checks on the placed database, the floorplan and scan check and the reset reach check with their fault cases, the synthesis reproducibility check with its fault case, and the grid-layer DRC's cases; the bench, a second synthesis and the grid-layer DRC's cases run beside the flow |
 | `make place` | synthesis, floorplan, power grid, global placement, scan and detailed placement into `build/a2a_pull/` |
 | `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock trees, global route, detailed route, the ECO (extraction of the routed layout in a session of its own, timing repair on its SPEF, then an incremental route of a clean layout, or a whole second route of one that the route stage left with violations, in a third session; then a second pass on the first pass's routed layout that swaps cells for their faster threshold-voltage twins in place, keeps every wire and needs no route, then clock gates whose enable still misses the second pass's aim swapped to their SLVT twins in place), and fill with the final database, DEF, netlist and GDS |
 | `make signoff` | everything up to the GDS, then `signoff run signoff/a2a_pull.toml --record` (its figures go to `runs/signoff.csv`) in the background, beside the project's own checks on the final database, each of which runs even when an earlier one fails |
 | `make own-checks`, `make own-faults`, `make check-ir`, `make check-slvt-final`, `make check-floorplan-final` | the own checks alone: power-down four-state simulation, reset X, scan shift, idle power, IR drop at 1.25 times full-load power, SLVT share, and floorplan, utilization and scan targets, with the fault case of each |
 | `make check-reset-reach`, `make check-reset-reach-fault` | what each reset synchronizer output that asserts at once reaches through logic, on the placed database (`RESET_REACH_DB`), and its fault case; it stands in for sign-off's crossings check, which stops at the synchronizer flops (`signoff/pending`) |
+| `make check-grid-drc`, `make check-grid-drc-cases` | the flow's KLayout deck, cut to its rules from M7 to V9, on the whole die of the final GDS (`GRID_DRC_GDS`), and its cases: two M8 straps that meet end to end pass, and the same with a 1 nm step fail on M8.L.1; it stands in for sign-off's drc, which reads a sample of the die's windows (`signoff/pending`) |
 | `make model` | both Murphi models |
 | `make handoff` | the hand-off views of the final database in `build/a2a_pull/handoff/` with a manifest (see the integration notes) |
 | `make check-handoff-model`, `make check-handoff-model-fault` | the timing model in a wrapper top against flat timing of the routed database, and its fault case |
