@@ -708,10 +708,7 @@ hold one category for each rule of the cut deck.
 
 Its cases (``make check-grid-drc-cases``, in CI) draw two 1.6 um M8 straps that meet end to end
 (``tests/cases/grid_drc_step.py``): flush, they pass; with the second strap 1 nm higher, the check must fail with
-one M8.L.1 marker and no other. The check was also run on GDS files of the grid stage's shapes alone, written from
-the grid stage's database of ``fb86fdd`` and of ``ab804f2`` by a script that is not committed. Before
-``ab804f2`` it failed on one M8.L.1 marker, the 1 nm edge at (187.226, 253.269) um; after it, it passed, with 28
-V6.M7.AUX.2 and 399 V7.M8.AUX.2 markers not judged, in 70 s.
+one M8.L.1 marker and no other.
 
 The layers below M7 are read by sign-off's drc in its windows only.
 
