@@ -6,9 +6,10 @@ notes are for the chip that instantiates it. The interface specification is the 
 registers. This page gives what the surrounding logic, the package and the top-level flow must provide, and how the
 hand-off views are used.
 
-The figures come from run r34 (``make signoff THREADS=12`` of commit ``0039ad0`` from a clean checkout with an empty
-build folder, record "Run r34"), read by ``make handoff`` on r34's final database, unless a figure names another run.
-Run r34's sign-off gave ``SIGNOFF PASS`` (README, section Status), and these views are the signed-off block.
+The figures come from run r36 (``make signoff THREADS=12`` of commit ``2a177ba`` from a clean checkout with an empty
+build folder, record "Runs r35 and r36"), read by ``make handoff`` on r36's final database, unless a figure names
+another run. Run r36's sign-off gave ``SIGNOFF PASS`` (README, section Status), and these views are the signed-off
+block.
 
 Hand-off views
 --------------
@@ -17,8 +18,8 @@ Hand-off views
 giving each file's producer, its SHA-256 and the commit. It reads ``final.odb``, ``final.gds`` and ``final.spef`` as
 ``make final`` left them, and sign-off's report and parasitics as ``make signoff`` left them, and rebuilds nothing.
 The SPEF comes from sign-off when its report names the same ``final.odb``, and from the flow's extraction otherwise.
-The reports need sign-off's report of that database. On r34's database ``make -j6 handoff THREADS=2`` wrote the 25
-files in 180 s on the otherwise idle machine.
+The reports need sign-off's report of that database. On r36's database ``make -j6 handoff THREADS=2`` wrote the 25
+files in 173 s on the otherwise idle machine.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +69,7 @@ the output is clamped.
    * - Side
      - Layers
      - Ports
-     - Span in r34 (um)
+     - Span in r36 (um)
    * - west
      - M4 and M6, alternating
      - ``rsp_data``, ``rsp_hdr``, ``rsp_valid`` (M4); ``rsp_ready`` (M4) at the south end
@@ -114,8 +115,8 @@ net under its pad, and those feed points are sign-off's power sources.
    * - Rail
      - Bumps
      - Sign-off's feed points on M9
-     - Static drop in r34 (sign-off, limit 2.4%)
-     - Own analysis in r34 (1.25 times full-rate power, limit 3%)
+     - Static drop in r36 (sign-off, limit 2.4%)
+     - Own analysis in r36 (1.25 times full-rate power, limit 3%)
    * - ``VDD``
      - 2
      - 39
@@ -176,7 +177,7 @@ the clock edge at the port, which the SDC drives through a ``BUFx4_ASAP7_75t_R``
 and late arrival under the SDC's 5% derates, as sign-off takes it. Skew is the spread of these arrivals over the
 branch. The earliest early and the latest late arrival bound the insertion delay for hold and setup.
 
-.. csv-table:: Insertion delay and skew in run r34 (ps)
+.. csv-table:: Insertion delay and skew in run r36 (ps)
    :header: "Corner", "Clock, branch", "Sinks", "Min", "Mean", "Max", "Skew", "Earliest early", "Latest late"
 
    slow, "``clk``, ungated", "194", 615.6, 667.9, 684.4, 68.8, 580.1, 725.2
@@ -192,14 +193,14 @@ branch. The earliest early and the latest late arrival bound the insertion delay
    fast, "``clk``, SRAM clock pins", "10", 371.7, 389.1, 420.3, 48.6, 349.5, 445.4
    fast, "``reg_clk``", "145", 68.6, 71.0, 73.1, 4.4, 63.9, 78.3
 
-Run r34's ``make handoff`` read these with ``scripts/clock_insertion.tcl`` on the final database at each corner. The
+Run r36's ``make handoff`` read these with ``scripts/clock_insertion.tcl`` on the final database at each corner. The
 SRAM clock pins form their own row (the base table's on the ungated branch, the others behind the root gate), and
 ``clock_insertion.tsv`` lists each of them: at the slow corner from 646.4 ps (staging bank 1 high) to 723.0 ps
 (staging bank 0 low). The ungated branch holds the always-on registers, among them the clamp copies at the east
 edge, which the tree feeds through repeaters tapped higher up its branches; its skew is 68.8 ps at the slow corner.
 Over the 23,510 ``clk`` registers the branch means weighted by their sinks give 636.0, 465.5 and 370.7 ps at the
 slow, typical and fast corners, and over the ``reg_clk`` registers the means are 129.7, 91.3 and 71.0 ps; sign-off's
-mean clock arrival of r34 reads 636.0, 465.5 and 370.7 ps, and 129.7, 91.3 and 71.0 ps.
+mean clock arrival of r36 reads 636.0, 465.5 and 370.7 ps, and 129.7, 91.3 and 71.0 ps.
 
 A chip register that talks to the block should be clocked near the block's mean arrival at that corner, because the
 port budgets count from it. In shift both clocks run at 100 MHz.
@@ -279,7 +280,7 @@ There are 18 scan chains, stitched after global placement by location. Chain ``k
 functional use and while the engine is off. The kit's scan flop has only an inverted output, so a chain inverts at
 every flop. Synchronizer flops are on no chain.
 
-.. list-table:: Scan chains in run r34
+.. list-table:: Scan chains in run r36
    :header-rows: 1
 
    * - Chains
@@ -329,14 +330,14 @@ corner and the ``func`` SDC read without its driving cells, one corner per sessi
 with several corners loaded would give the fast model the slow clock-to-output. The model holds:
 
 - for ``clk`` and ``reg_clk``, ``min_clock_tree_path`` and ``max_clock_tree_path``, the block's early and late
-  insertion delay (535.6 and 681.0 ps for a rising ``clk`` at the slow corner of r34, without driving cell or
+  insertion delay (535.6 and 681.0 ps for a rising ``clk`` at the slow corner of r36, without driving cell or
   derates, so not the figures of the Clocks section);
 - for each input, scalar setup and hold constraints against ``clk`` or ``reg_clk``, which include the insertion delay
   inside the block;
 - for each output, clock-to-output delay and transition tables over the load, which include it too.
 
 ``write_timing_model`` writes one clock-to-output table for each output, taken from the late arrival, and a timer
-uses it for hold as well. On r34's slow views the early arrival of ``req_valid`` comes up to 203.3 ps before its
+uses it for hold as well. On r36's slow views the early arrival of ``req_valid`` comes up to 203.3 ps before its
 late one, and of any output at most 456.3 ps (``dma_addr[55]``), so with the late model alone hold at the chip on the
 block's outputs would read that much better than it is. The same session therefore measures the early and the late arrival of every output once the model is
 written, and ``scripts/early_liberty.py`` writes ``a2a_pull_CORNER_early.lib``, the model with each clock-to-output
@@ -346,7 +347,7 @@ model.
 To use the views, read the LEF, the late model of each analysis corner as the max library and the early model as the
 min library (in OpenSTA ``read_liberty -max`` and ``read_liberty -min``), and propagate the chip's clocks into
 ``clk`` and ``reg_clk``. With an ideal clock, OpenSTA takes the model's clock tree path off every arc: the input
-setup slack of ``crd_count[0]`` below reads 935.3 ps on r34's slow views with an ideal clock against 1470.9 ps with a
+setup slack of ``crd_count[0]`` below reads 935.3 ps on r36's slow views with an ideal clock against 1470.9 ps with a
 propagated one.
 
 ``make check-handoff-model`` links the LEF and both slow models as the only cell of a wrapper top
@@ -357,7 +358,7 @@ slack differs by more than 5 ps, or if the LEF's size or signal pins differ from
 ``make check-handoff-model-fault`` presents the fast models as the slow ones and passes only if the check fails on
 the input setup arc.
 
-.. csv-table:: Model check on r34's views, slack (ps)
+.. csv-table:: Model check on r36's views, slack (ps)
    :header: "Arc", "Slow, flat", "Slow, model", "Typical, flat", "Typical, model", "Fast, flat", "Fast, model", "Fault case"
 
    "``crd_count[0]`` setup", 1470.89, 1470.89, 1394.49, 1394.49, 1349.89, 1349.89, 1349.89
@@ -365,7 +366,7 @@ the input setup arc.
    "``req_valid`` setup", 51.82, 52.18, 325.61, 325.97, 478.91, 479.27, 479.27
    "``req_valid`` hold", 845.86, 845.44, 614.49, 614.10, 485.09, 484.69, 484.69
 
-On r34's views the check passed at each corner (``make check-handoff-model MODEL_CORNER=slow``, ``typical``,
+On r36's views the check passed at each corner (``make check-handoff-model MODEL_CORNER=slow``, ``typical``,
 ``fast``), every arc within 0.42 ps, and its fault case, the fast models against the slow flat figures, failed on all
 four arcs, as it must.
 
@@ -373,7 +374,7 @@ The model is approximate in these ways:
 
 - ``write_timing_model`` leaves the SDC's derates out, so its arcs are nominal. The input arcs above equal flat timing
   without derates to 0.01 ps, while flat timing with 5% derates read 42.6 ps less setup slack and 41.9 ps less hold
-  slack on ``crd_count[0]`` at r34's slow corner. The chip must derate the block's arcs itself.
+  slack on ``crd_count[0]`` at r36's slow corner. The chip must derate the block's arcs itself.
 - The early model moves each output's table by one figure for each edge, measured at one load. Far from that load
   the early and late paths may differ by more or less, as the slew into the last stage differs between them.
 - It is of the ``func`` mode. ``scan_en`` and ``scan_mode`` are held at 0, so they have no arcs and ``scan_out`` is

@@ -2,12 +2,21 @@ Release 1.0
 ===========
 
 Release 1.0 stands for the RTL before ``2d87d5c``, which changed the always-on control (the clamps of the base
-table's inputs and the root clock gate). The current RTL is signed off by run r34 (record "Run r34"): ``make signoff
-THREADS=12`` of ``0039ad0`` from a clean checkout with an empty build folder gave ``SIGNOFF PASS a2a_pull: 27
-passed`` with 10 of 10 steps of ``make signoff``, and the hand-off views that the integration notes describe are
-``make handoff`` of r34's final database, with the model check passing at each corner. The release bars (``signoff
-run ... --release``) have not been run on r34, so no release covers the current RTL. The rest of this note describes
-release 1.0 as it was built and judged.
+table's inputs and the root clock gate). The current RTL is signed off by run r36 (record "Runs r35 and r36"):
+``make signoff THREADS=12`` of ``2a177ba`` from a clean checkout with an empty build folder gave ``SIGNOFF PASS
+a2a_pull: 27 passed`` with 12 of 12 steps of ``make signoff``, and the hand-off views that the integration notes
+describe are ``make handoff`` of r36's final database, with the model check passing at each corner. The release bars
+(``signoff run ... --release``) have not been run on r36, so no release covers the current RTL. The rest of this note
+describes release 1.0 as it was built and judged.
+
+Release 1.0's GDS breaks the kit's M8.L.1 (minimum feature length of M8, 40 nm) at (187.226, 253.269) um: an M8
+bridge of the power grid between two offset ``VDD_ENG`` straps leaves a 1 nm edge where it joins the second strap.
+Sign-off's drc, which reads a sample of the die's 10 um windows, did not read that point, and its ``SIGNOFF PASS``
+below does not cover it. The check of ``make check-grid-drc`` (the flow's deck from M7 to V9 on the whole die) found
+this one marker on the shapes of ``84bfb69``'s power grid stage, rebuilt in a clean clone and written to GDS by a
+script that is not committed; no later stage draws on M8. The grid of ``ab804f2`` and later keeps every bridge edge
+either flush with both straps or at least the layer's minimum step inside them, and the current layout passes the
+check.
 
 Release 1.0 of ``a2a_pull`` is commit ``84bfb69``, as built and judged by run r29 (record "Run r29"):
 ``make signoff THREADS=12`` in a fresh clone of ``3c9f27d`` with an empty build folder, pinned to 12 cores. Before its
@@ -55,7 +64,7 @@ a new session; CI takes 27 minutes on the landing machine and 44 on 3 cores besi
 
 Release 1.0's hand-off views are those of r29 (``make -j2 handoff THREADS=2``, 25 files). The model check of its
 timing views passed at all three corners, every arc within 0.39 ps, and its fault case failed on all four arcs. The
-integration notes give the views of run r34, on the current RTL.
+integration notes give the views of run r36, on the current RTL.
 
 Known limits of the views, whatever the release: the SRAM macros are abstract (no layout, typical-only timing views),
 and their power is an estimate (in sign-off the Liberty power plus the requirements' figure, in the own analysis the

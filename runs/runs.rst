@@ -675,3 +675,28 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - detailed route 0 after iteration 7; the ECO's two routes clean with no DRT-1231; sign-off routing, DRC and LVS pass
      - 17,976.1 (final stage); utilization 52.7%; final netlist and DEF equal to r33's
      - Run r34
+   * - r35
+     - ``make signoff THREADS=12`` in a fresh clone of ``ab804f2`` (the grid fix) with an empty build folder, nothing
+       seeded; then the grid-layer DRC of ``2a177ba`` on its GDS, ``make handoff`` and the model check
+     - sign-off: ``SIGNOFF PASS`` (27 passed), 10 of 10 steps; grid-layer DRC 0 judged markers; hand-off views and
+       model check pass
+     - as r34 at every stage; +3.4 after the final stage (flow's report); +3.1 at sign-off (SS)
+     - 0.0 after the final stage
+     - as r34; +9.0 at sign-off (FF)
+     - 0
+     - as r34; sign-off routing, DRC and LVS pass; grid-layer DRC (M7 to V9, whole die) 0 judged markers
+     - 17,976.1 (final stage); utilization 52.7%; the grid stage's DEF differs from that of ``fb86fdd`` in one M8
+       bridge
+     - Runs r35 and r36
+   * - r36
+     - ``make signoff THREADS=12`` in a fresh clone of ``2a177ba`` with an empty build folder, nothing seeded; then
+       ``make handoff`` and the model check
+     - sign-off: ``SIGNOFF PASS`` (27 passed), 12 of 12 steps, the grid-layer DRC among them; hand-off views and model
+       check pass
+     - as r35 at every stage; +3.4 after the final stage (flow's report); +3.1 at sign-off (SS)
+     - 0.0 after the final stage
+     - as r35; +9.0 at sign-off (FF)
+     - 0
+     - as r35; sign-off routing, DRC and LVS pass; grid-layer DRC (M7 to V9, whole die) 0 judged markers
+     - 17,976.1 (final stage); utilization 52.7%; netlist, final DEF and GDS equal to r35's (GDS apart from dates)
+     - Runs r35 and r36
