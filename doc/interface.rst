@@ -243,10 +243,15 @@ Responses and placement
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 With ``dma_ready`` and ``cpl_ready`` held high the engine accepts and places one beat per cycle without a gap while
-every read has two beats or more. Each read end makes a byte-count update, and updates leave at most one per two
-cycles. Read ends that come faster are taken at full rate until the update queue is full, and then ``rsp_ready`` is
-held low. One-beat reads of different peers answered back to back are taken in runs of 15, with ``rsp_ready`` low for
-21 cycles between runs. ``rsp_ready`` is also held low while three or more completions wait at ``cpl``.
+every read has two beats or more, however the ends of reads of different tags bunch together, as long as no more than
+four ``BYTES`` reads and posts come while byte-count updates wait. Each read end makes a byte-count update. Updates
+leave one per two cycles, and those that come faster wait in a queue of ``TAGS``/2 + 8 entries. Reads of two beats or
+more leave at most ``TAGS``/2 + 2 updates waiting, and each ``BYTES`` read and each post in that time can add one
+more, because it takes the count macro for a cycle. ``rsp_ready`` falls two cycles after the queue reaches
+``TAGS``/2 + 7 updates and rises two cycles after it drops below that. One-beat reads of different peers answered
+back to back fill the queue. From an empty queue at ``TAGS`` = 128 the engine takes 150 or 151 of them at full rate,
+depending on whether a hand-over holds the cursor macro when the first update starts, and then runs of 21 with
+``rsp_ready`` low for 21 cycles between runs. ``rsp_ready`` is also held low while three or more completions wait at ``cpl``.
 
 When ``dma_ready`` is low, ``rsp_ready`` falls early enough that no accepted beat is lost or reordered. With
 ``dma_ready`` high nine cycles in ten, beats are placed at the rate offered.

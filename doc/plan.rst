@@ -200,13 +200,36 @@ Byte counts and completions
 ---------------------------
 
 Each update adds a read's length to its peer's bytes placed, which takes a read and a write of the single-port
-256x32 macro, so updates leave at most one per two cycles. An arrival register feeds a queue of four entries in which
-one peer has at most one entry, so updates of a waiting peer merge. Eight back-to-back read ends of different peers
-fill it before ``update_ready`` falls, and a full queue only holds the drain. Completions enter a four-entry FIFO.
-Both raise ``hold_responses`` at three entries, because the hold is registered here and again in the response path,
-and at most one more entry fills in those two cycles. An update starts only while the FIFO has a place for its
-completion. A per-peer flag, set at each post and cleared by the engine reset, makes ``BYTES[p]`` of a peer not posted
-since the reset read 0, since the macro itself is not cleared.
+256x32 macro, so updates leave at most one per two cycles. Every read but a peer's last is 4 KiB, so an update is its
+peer and one bit that marks a shorter read. The write cycle takes the length of a shorter read from the low 12 bits of
+the posted length, which the update reads from cursor macro 2 for its completion test anyway.
+
+A hand-over or a post may hold cursor macro 2 in any one cycle. The byte-count unit therefore reads the posted length
+of the update at the head of its queue as soon as the port is free, normally in the write cycle of the update before,
+and keeps it in a register. Hand-overs are never in consecutive cycles, so while updates wait they leave exactly one
+per two cycles. Each register access to the count macro (a ``BYTES`` read or the clear of a post) costs one cycle, and
+a post can cost a second one by holding the port.
+
+Beats of different tags interleave freely, so the ends of many reads can come on consecutive cycles even when every
+read is 4 KiB. The queue is sized from the tag window:
+
+- A read that ends at the DMA output in a span of ``c`` cycles either had a beat placed before the span or places two
+  beats or more in it. At most ``TAGS`` reads are open at a time, because a tag freed by a last beat carries its next
+  read only behind that beat. So at most (``c`` + ``TAGS``)/2 reads of two beats or more end in the span.
+- From an empty queue, (``c`` - 1)/2 updates leave in the same span. At most ``TAGS``/2 + 2 updates wait, with the
+  rounding of both counts, and each register access in the span can add one more.
+- The queue holds ``TAGS``/2 + 8 entries (72 at 128 tags, 200 at 384) in clock-gated flops, written at a write
+  pointer and read through a mux tree at a read pointer. An arrival register in front of it keeps ``update_ready`` and
+  the entry writes on flops.
+- The queue raises ``hold_responses`` at ``TAGS``/2 + 7 entries, one short of full, because the hold is registered
+  here and again in the response path, and at most one more entry fills in those two cycles. This leaves room for four
+  register accesses while updates wait. A full queue only holds the drain, so the depth sets throughput and not
+  safety.
+
+Completions enter a four-entry FIFO, which raises ``hold_responses`` at three entries for the same two-cycle reason.
+An update starts only while the FIFO has a place for its completion. A per-peer flag, set at each post and cleared by
+the engine reset, makes ``BYTES[p]`` of a peer not posted since the reset read 0, since the macro itself is not
+cleared.
 
 Clocks and resets
 -----------------

@@ -123,7 +123,7 @@ module a2a_engine #(
   wire         response_empty;
   wire         update_valid;
   wire [7:0]   update_peer;
-  wire [12:0]  update_length;
+  wire         update_short;
   wire         update_ready;
   wire         hold_responses;
 
@@ -403,18 +403,21 @@ module a2a_engine #(
     .dma_ready      (dma_ready),
     .update_valid   (update_valid),
     .update_peer    (update_peer),
-    .update_length  (update_length),
+    .update_short   (update_short),
     .update_ready   (update_ready),
     .pipe_empty     (pipe_empty),
     .response_empty (response_empty)
   );
 
-  byte_count u_byte_count (
+  byte_count #(
+    .TAGS (TAGS)
+  ) u_byte_count (
     .clk            (clk),
     .reset_n        (unit_reset_n[BYTE_COUNT]),
+    .scan_en        (scan_en),
     .update_valid   (update_valid),
     .update_peer    (update_peer),
-    .update_length  (update_length),
+    .update_short   (update_short),
     .update_ready   (update_ready),
     .hold_responses (hold_responses),
     .length_read    (length_read),

@@ -1,11 +1,14 @@
-// Per-peer bytes placed, the merging update queue and the completion FIFO.
-module byte_count (
+// Per-peer bytes placed, the update queue and the completion FIFO.
+module byte_count #(
+  parameter TAGS = 128                       // tag window of the engine, 128 to 384
+) (
   input  wire        clk,
   input  wire        reset_n,
+  input  wire        scan_en,
   // UPDATES
   input  wire        update_valid,
   input  wire [7:0]  update_peer,
-  input  wire [12:0] update_length,
+  input  wire        update_short,           // the read was shorter than 4 KiB, so it was its peer's last
   output wire        update_ready,
   output reg         hold_responses,
   // POSTED LENGTH PORT
@@ -29,39 +32,50 @@ module byte_count (
 );
 
   // SIZES
-  // Updates arrive at most one per cycle (one per read end at the DMA engine) and leave one per two cycles, because
-  // each takes a read and a write of the single-port macro. A full 4 KiB read ends at most once per 64 cycles, so
-  // only short reads (the last read of a peer) load the queue. With the arrival register, four entries take eight
-  // back-to-back read ends of different peers before update_ready falls. A full queue only holds the drain, so the
-  // depth sets throughput and not safety. The hold mark is three entries, one short of full: the hold is registered
-  // here and in rsp_pipe, so rsp_ready falls two cycles later, by when at most one more entry has filled.
+  // The ends of reads of different tags can come on consecutive cycles while updates leave one per two cycles, so
+  // reads of two beats or more can leave TAGS / 2 + 2 updates waiting. The other entries cover register accesses,
+  // which take the count macro for a cycle. The hold mark is one short of full: the hold is registered here and in
+  // rsp_pipe, so rsp_ready falls two cycles later, by when at most one more entry has filled. A full queue only holds
+  // the drain, so the depth sets throughput and not safety.
   // Completions enter at most one per two cycles and leave one per cycle, so two entries never fill while cpl_ready
   // is high, and four ride out short cpl_ready stalls. An update starts only while the FIFO has a place for its
   // completion, counting the one about to enter, so a full FIFO stops the updates and then the drain. Its hold mark
   // is three entries for the same two-cycle reason.
-  localparam QUEUE_DEPTH = 4;
-  localparam QUEUE_MARK = 3;
+  localparam QUEUE_DEPTH = TAGS / 2 + 8;
+  localparam QUEUE_MARK = QUEUE_DEPTH - 1;
+  localparam POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam [POINTER_BITS-1:0] LAST_ENTRY = QUEUE_DEPTH - 1;
+  localparam [COUNT_BITS-1:0] FULL_COUNT = QUEUE_DEPTH;
+  localparam [COUNT_BITS-1:0] MARK_COUNT = QUEUE_MARK;
   localparam FIFO_DEPTH = 4;
   localparam FIFO_MARK = 3;
 
   // ARRIVAL
-  // An update is registered before it meets the queue, so the peer compare and the merge add start from flops.
-  // update_ready leaves out a merge into a starting head, so it depends on flops only.
   reg                       arrival_valid;
   reg  [7:0]                arrival_peer;
-  reg  [12:0]               arrival_length;
-  wire                      arrival_moves;
+  reg                       arrival_short;
 
   // UPDATE QUEUE
-  // Entries are kept in arrival order from entry 0, and one peer has at most one entry, so an update of a waiting
-  // peer adds to that entry. The head is not merged into in the cycle that it starts.
-  reg  [QUEUE_DEPTH-1:0]    queue_valid;
-  reg  [8*QUEUE_DEPTH-1:0]  queue_peer;
-  reg  [24*QUEUE_DEPTH-1:0] queue_length;
+  reg  [POINTER_BITS-1:0]   write_pointer;
+  reg  [POINTER_BITS-1:0]   read_pointer;
+  reg  [COUNT_BITS-1:0]     queue_count;
+  wire [9*QUEUE_DEPTH-1:0]  queue_words;
+  wire                      queue_full;
+  wire                      head_valid;
+  wire [7:0]                head_peer;
+  wire                      head_short;
+  wire                      push;
+
+  // POSTED LENGTH OF THE HEAD
+  reg                       posted_arriving; // the head's posted length is on length_data in this cycle
+  reg                       posted_stored;   // the head's posted length is in posted_store
+  reg  [23:0]               posted_store;
 
   reg                       write_valid;     // count write this cycle
   reg  [7:0]                write_peer;
-  reg  [23:0]               write_length;
+  reg                       write_short;
+  reg                       write_stored;    // the posted length of the write is in posted_store, else on length_data
   reg                       ended_valid;     // completion enters the FIFO this cycle
   reg  [7:0]                ended_peer;
   reg  [23:0]               ended_bytes;
@@ -70,122 +84,116 @@ module byte_count (
 
   wire                      fifo_room;
   wire                      start;
-  wire                      accept;
-  wire [QUEUE_DEPTH-1:0]    peer_match;
-  wire [QUEUE_DEPTH-1:0]    match;
-  wire                      merge;
-  wire                      push;
-  wire [QUEUE_DEPTH-1:0]    shifted_valid;
-  wire [QUEUE_DEPTH-1:0]    next_valid;
-  wire [8*QUEUE_DEPTH-1:0]  next_peer;
-  wire [24*QUEUE_DEPTH-1:0] next_length;
 
   // The completion of an update enters two cycles after its start, so a place must be left for it after the
   // FIFO entries and a completion that enters now. Pops are not counted.
   assign fifo_room = ~fifo_valid[FIFO_DEPTH-1] & ~(fifo_valid[FIFO_DEPTH-2] & ended_valid);
 
-  assign length_read = queue_valid[0] & ~write_valid & ~access_request & fifo_room;
-  assign length_peer = queue_peer[7:0];
-  assign start = length_read & length_grant;
-
-  assign arrival_moves = ~queue_valid[QUEUE_DEPTH-1] | (match != {QUEUE_DEPTH{1'b0}});
-  assign update_ready = ~arrival_valid | ~queue_valid[QUEUE_DEPTH-1]
-                      | (peer_match[QUEUE_DEPTH-1:1] != {(QUEUE_DEPTH-1){1'b0}});
-  assign accept = arrival_valid & arrival_moves;
-  assign merge = accept & (match != {QUEUE_DEPTH{1'b0}});
-  assign push = accept & ~merge;
+  assign queue_full = queue_count == FULL_COUNT;
+  assign head_valid = queue_count != {COUNT_BITS{1'b0}};
+  assign push = arrival_valid & ~queue_full;
+  assign update_ready = ~arrival_valid | ~queue_full;
 
   always @(posedge clk) begin
     if (!reset_n) begin
       arrival_valid <= 1'b0;
       arrival_peer <= 8'd0;
-      arrival_length <= 13'd0;
+      arrival_short <= 1'b0;
     end else if (update_valid & update_ready) begin
       arrival_valid <= 1'b1;
       arrival_peer <= update_peer;
-      arrival_length <= update_length;
-    end else if (accept) begin
+      arrival_short <= update_short;
+    end else if (push) begin
       arrival_valid <= 1'b0;
     end
   end
+
+  // Reset reaches the gated entries through this shared word, because every gate opens while reset_n is low.
+  wire [8:0] entry_word = reset_n ? {arrival_short, arrival_peer} : 9'd0;
 
   genvar entry;
 
   generate
     for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_entry
-      wire [7:0]  peer;
-      wire [23:0] length;
-      wire [23:0] sum;
-      wire        unused_carry;
-      wire [23:0] merged;
-      wire        above_valid;
-      wire [7:0]  above_peer;
-      wire [23:0] above_length;
-      wire [7:0]  shifted_peer;
-      wire [23:0] shifted_length;
-      wire        append;
+      localparam [POINTER_BITS-1:0] ENTRY_ID = entry;
 
-      assign peer = queue_peer[8*entry +: 8];
-      assign length = queue_length[24*entry +: 24];
+      wire      entry_clk;
+      reg [8:0] word;
 
-      assign peer_match[entry] = queue_valid[entry] & (peer == arrival_peer);
-
-      if (entry == 0) begin : g_head
-        assign match[entry] = peer_match[entry] & ~start;
-      end else begin : g_body
-        assign match[entry] = peer_match[entry];
-      end
-
-      // Every entry has its own adder, so the peer compare only selects the sum and is not in front of it.
-      prefix_adder #(
-        .WIDTH (24)
-      ) u_merge_add (
-        .a         (length),
-        .b         ({11'd0, arrival_length}),
-        .carry_in  (1'b0),
-        .sum       (sum),
-        .carry_out (unused_carry)
+      cell_icg u_entry_gate (
+        .clk         (clk),
+        .enable      ((push & (write_pointer == ENTRY_ID)) | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
       );
 
-      assign merged = (merge & match[entry]) ? sum : length;
-
-      // Shift down by one on a start.
-      if (entry == QUEUE_DEPTH - 1) begin : g_top
-        assign above_valid = 1'b0;
-        assign above_peer = 8'd0;
-        assign above_length = 24'd0;
-      end else begin : g_below
-        assign above_valid = queue_valid[entry+1];
-        assign above_peer = queue_peer[8*(entry+1) +: 8];
-        assign above_length = g_entry[entry+1].merged;
+      always @(posedge entry_clk) begin
+        word <= entry_word;
       end
 
-      assign shifted_valid[entry] = start ? above_valid : queue_valid[entry];
-      assign shifted_peer = start ? above_peer : peer;
-      assign shifted_length = start ? above_length : merged;
-
-      // Append at the first free entry after the shift.
-      if (entry == 0) begin : g_first
-        assign append = push & ~shifted_valid[entry];
-      end else begin : g_later
-        assign append = push & ~shifted_valid[entry] & shifted_valid[entry-1];
-      end
-
-      assign next_valid[entry] = shifted_valid[entry] | append;
-      assign next_peer[8*entry +: 8] = append ? arrival_peer : shifted_peer;
-      assign next_length[24*entry +: 24] = append ? {11'd0, arrival_length} : shifted_length;
+      assign queue_words[9*entry +: 9] = word;
     end
   endgenerate
 
+  word_select #(
+    .WIDTH       (9),
+    .COUNT       (QUEUE_DEPTH),
+    .SELECT_BITS (POINTER_BITS)
+  ) u_head (
+    .words  (queue_words),
+    .select (read_pointer),
+    .word   ({head_short, head_peer})
+  );
+
   always @(posedge clk) begin
     if (!reset_n) begin
-      queue_valid <= {QUEUE_DEPTH{1'b0}};
-      queue_peer <= {8*QUEUE_DEPTH{1'b0}};
-      queue_length <= {24*QUEUE_DEPTH{1'b0}};
+      write_pointer <= {POINTER_BITS{1'b0}};
+    end else if (push) begin
+      write_pointer <= (write_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      read_pointer <= {POINTER_BITS{1'b0}};
+    end else if (start) begin
+      read_pointer <= (read_pointer == LAST_ENTRY) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      queue_count <= {COUNT_BITS{1'b0}};
+    end else if (push & ~start) begin
+      queue_count <= queue_count + 1'b1;
+    end else if (start & ~push) begin
+      queue_count <= queue_count - 1'b1;
+    end
+  end
+
+  // START
+  // The head's posted length is read as soon as the port is free, usually in the write cycle of the update before,
+  // so a hand-over, which holds the port for one cycle, does not delay the start.
+  assign length_read = head_valid & ~posted_stored & ~posted_arriving;
+  assign length_peer = head_peer;
+  assign start = head_valid & ~write_valid & ~access_request & fifo_room
+               & (posted_stored | posted_arriving | length_grant);
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      posted_arriving <= 1'b0;
+      posted_stored <= 1'b0;
     end else begin
-      queue_valid <= next_valid;
-      queue_peer <= next_peer;
-      queue_length <= next_length;
+      posted_arriving <= length_grant & ~start;
+      posted_stored <= ~start & (posted_stored | posted_arriving);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      posted_store <= 24'd0;
+    end else if (posted_arriving) begin
+      posted_store <= length_data;
     end
   end
 
@@ -197,7 +205,6 @@ module byte_count (
   wire [7:0]  unused_count_bits;
   wire        unused_count_carry;
   wire [23:0] length_left;
-  wire        unused_left_carry;
 
   assign access_grant = access_request & ~write_valid;
 
@@ -226,11 +233,13 @@ module byte_count (
     if (!reset_n) begin
       write_valid <= 1'b0;
       write_peer <= 8'd0;
-      write_length <= 24'd0;
+      write_short <= 1'b0;
+      write_stored <= 1'b0;
     end else begin
       write_valid <= start;
-      write_peer <= queue_peer[7:0];
-      write_length <= queue_length[23:0];
+      write_peer <= head_peer;
+      write_short <= head_short;
+      write_stored <= posted_stored | posted_arriving;
     end
   end
 
@@ -238,12 +247,20 @@ module byte_count (
     .clk        (clk),
     .enable     (start | write_valid | access_grant),
     .write      (write_valid | (access_grant & access_clear)),
-    .address    (write_valid ? write_peer : (start ? queue_peer[7:0] : access_peer)),
+    .address    (write_valid ? write_peer : (start ? head_peer : access_peer)),
     .write_data ({8'd0, write_valid ? count_sum : 24'd0}),
     .read_data  (count_read)
   );
 
-  // The count and the posted length are both read at the start, and the sum is written back in the next cycle.
+  // A shorter read is its peer's last, so its length is the low 12 bits of the posted length.
+  wire [23:0] posted;
+  wire [23:0] write_length;
+  wire [11:0] posted_chunks_less_one;
+  wire        unused_chunk_carry;
+
+  assign posted = write_stored ? posted_store : length_data;
+  assign write_length = write_short ? {12'd0, posted[11:0]} : 24'd4096;
+
   prefix_adder #(
     .WIDTH (24)
   ) u_count_add (
@@ -257,14 +274,16 @@ module byte_count (
   // The completion test compares the old count with the posted length less this update, so the compare does not
   // wait for the sum.
   prefix_adder #(
-    .WIDTH (24)
-  ) u_length_left (
-    .a         (length_data),
-    .b         (~write_length),
-    .carry_in  (1'b1),
-    .sum       (length_left),
-    .carry_out (unused_left_carry)
+    .WIDTH (12)
+  ) u_chunks_less_one (
+    .a         (posted[23:12]),
+    .b         (12'hFFF),
+    .carry_in  (1'b0),
+    .sum       (posted_chunks_less_one),
+    .carry_out (unused_chunk_carry)
   );
+
+  assign length_left = write_short ? {posted[23:12], 12'd0} : {posted_chunks_less_one, posted[11:0]};
 
   assign access_data = read_counted ? count_read[23:0] : 24'd0;
   assign unused_count_bits = count_read[31:24];
@@ -340,10 +359,10 @@ module byte_count (
     if (!reset_n) begin
       hold_responses <= 1'b0;
     end else begin
-      hold_responses <= queue_valid[QUEUE_MARK-1] | fifo_valid[FIFO_MARK-1];
+      hold_responses <= (queue_count >= MARK_COUNT) | fifo_valid[FIFO_MARK-1];
     end
   end
 
-  assign busy = arrival_valid | (queue_valid != {QUEUE_DEPTH{1'b0}}) | write_valid | ended_valid | fifo_valid[0];
+  assign busy = arrival_valid | head_valid | write_valid | ended_valid | fifo_valid[0];
 
 endmodule

@@ -26,7 +26,7 @@ module stage_buf (
   // BYTE-COUNT UPDATE
   output reg          update_valid,
   output reg  [7:0]   update_peer,
-  output reg  [12:0]  update_length,
+  output reg          update_short,      // the read was shorter than 4 KiB
   input  wire         update_ready,
 
   // STATUS
@@ -55,10 +55,10 @@ module stage_buf (
   reg  [57:0]     out_addr;
   reg             out_last;
   reg  [7:0]      out_peer;
-  reg  [12:0]     out_length;
+  reg             out_short;
   reg             skid_valid;
   reg  [7:0]      skid_peer;
-  reg  [12:0]     skid_length;
+  reg             skid_short;
   reg             stage_empty;
 
   wire            room_one;
@@ -403,8 +403,7 @@ module stage_buf (
 
   // DMA OUTPUT REGISTER
   wire [63:0] offer_be     = (offer_be_count == 6'd0) ? {64{1'b1}} : ~({64{1'b1}} << offer_be_count);
-  wire [12:0] offer_length = (offer_be_count == 6'd0) ? {offer_count + 7'd1, 6'd0}
-                                                      : {1'b0, offer_count, offer_be_count};
+  wire        offer_short  = (offer_be_count != 6'd0) | (offer_count != 6'd63);
 
   generate
     for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_out
@@ -448,12 +447,12 @@ module stage_buf (
       out_addr   <= 58'd0;
       out_last   <= 1'b0;
       out_peer   <= 8'd0;
-      out_length <= 13'd0;
+      out_short  <= 1'b0;
     end else begin
       out_addr   <= offer_addr;
       out_last   <= offer_last;
       out_peer   <= offer_peer;
-      out_length <= offer_length;
+      out_short  <= offer_short;
     end
   end
 
@@ -475,21 +474,21 @@ module stage_buf (
     if (!reset_n) begin
       update_valid  <= 1'b0;
       update_peer   <= 8'd0;
-      update_length <= 13'd0;
+      update_short  <= 1'b0;
       skid_valid    <= 1'b0;
       skid_peer     <= 8'd0;
-      skid_length   <= 13'd0;
+      skid_short    <= 1'b0;
     end else if (main_load) begin
       update_valid  <= skid_valid | update_push;
       update_peer   <= skid_valid ? skid_peer : out_peer;
-      update_length <= skid_valid ? skid_length : out_length;
+      update_short  <= skid_valid ? skid_short : out_short;
       skid_valid    <= skid_valid & update_push;
       skid_peer     <= out_peer;
-      skid_length   <= out_length;
+      skid_short    <= out_short;
     end else if (update_push) begin
       skid_valid    <= 1'b1;
       skid_peer     <= out_peer;
-      skid_length   <= out_length;
+      skid_short    <= out_short;
     end
   end
 
