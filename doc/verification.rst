@@ -27,7 +27,8 @@ We model the parts around the block:
 - a register master that keeps ``reg_req`` and its fields stable until ``reg_ack``, and can hold ``reg_req`` high into
   the next request;
 - a remote responder that returns the beats of every accepted descriptor after a latency drawn per read, one beat per
-  cycle at most, and interleaves the beats of up to a set number of ready reads;
+  cycle at most, and interleaves the beats of up to a set number of ready reads. It can also hold back the last beat
+  of every read and offer the held last beats as one bunch, back to back, once a set number of reads wait on theirs;
 - a DMA sink and a completion sink whose ready signals follow a pattern per run (always, never, a random share, long
   stretches, or high nine cycles in ten);
 - a credit source that grants a pool and returns one credit per accepted beat after a delay, never more than 255 in a
@@ -119,8 +120,8 @@ Runs
        claim back to back once ``req_ready`` rises, and a read of 64 beats held behind ``dma_ready`` low for 200
        cycles after its last beat. Last, four one-beat completions fill the completion queue while ``cpl_ready`` is
        low, and a peer with two reads ends both behind 0 to 3 other waiting updates. ``ENG_STATUS.IDLE`` must be 0
-       while the completions wait.
-     - O3, O4, O5, L5, counterexample G, byte-count updates
+       while the completions wait. It ends with the bunched read ends (see below), where no offered beat may wait.
+     - O3, O4, O5, L5, counterexample G, byte-count updates, Responses and placement
    * - ``one_peer``
      - One peer with caps 1, 2 and 3 and latencies from 0 to 120 cycles. With responses held, exactly ``INFLIGHT_CAP``
        chunks leave. Cap 0 stops issue, and a peer at or above ``PEER_COUNT`` is not scheduled.
@@ -221,6 +222,143 @@ larger than a run can afford, the step keeps its cause at a smaller size.
      - ``backpressure``
      - Two peers of three chunks at cap 2, ``req_ready`` low for the first 30 cycles and responses held. No tag may
        be carried by two reads in flight. The run prints how many descriptors were accepted at the edge after another.
+
+Bunched read ends
+-----------------
+
+With ``dma_ready`` and ``cpl_ready`` held high, the engine must accept and place one beat per cycle while every read
+has two beats or more (interface specification, Responses and placement). Every read end makes a byte-count update,
+and updates leave at most one per two cycles, so read ends that come back to back are the hardest case for the update
+queue. ``backpressure`` ends with two steps that make them. In both, every ready is high, the credit source has
+granted the whole pool of 65,535, and the responder holds back the last beat of every read. Once a set number of
+reads wait on their last beat, it offers those last beats on consecutive edges and goes on at once with the beats of
+other reads. When it has had nothing else to offer for 32 cycles, it lets the waiting last beats go as a smaller
+bunch, so that the last reads of a post are not held for good.
+
+- Ends of eight. Peers 0 to 15 are posted with 12 KiB each, three reads of 64 beats, at ``INFLIGHT_CAP`` 1. No beat
+  is offered until the sixteen first reads have been accepted. The responder then serves eight reads at a time, in
+  any order, so every bunch of eight read ends is followed by the beats of the next eight reads.
+- Sweep. Bunches of 16, 32 and so on, doubling, and last one of ``TAGS`` read ends. Each size has its own posts, and
+  every response is held until their reads are in flight. A bunch is made of two-beat reads, from peers posted with
+  128 bytes. Above 248 reads, the first peers are posted with 4,224 bytes at ``INFLIGHT_CAP`` 2, so each holds a
+  read of 64 beats and a short one. Eight more peers with reads of 32 beats give the beats that follow the bunch.
+  When the bunch holds every tag, they claim the tags that it frees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - Offered beat
+     - A beat offered with ``dma_ready`` and ``cpl_ready`` high is accepted in the cycle it is offered. The first
+       cycle of a step in which it is not fails with that cycle, the beat's tag and the edge ``e + k``, counted from
+       the edge ``e`` at which the first last beat of the latest bunch was offered. Each stretch of ``rsp_ready`` low
+       is printed when it ends.
+   * - Bunch size
+     - Each step reaches its bunch size, eight in the first step and every size up to ``TAGS`` in the sweep.
+   * - Data and counts
+     - The checks of every run on each host write and completion, then ``BYTES`` of the peers, ``CREDITS`` against
+       the bench's tally and ``ENG_STATUS`` idle at the end.
+
+Each step prints a ``bunched_ends:`` line with its bunches, the largest bunch, the beats accepted, the cycles in which
+a beat was offered, the placement rate (beats accepted over cycles offered), the beats that waited and the cycles
+without a beat between the first offer and the last. The sweep ends with a line that gives the rate over all its
+sizes and the largest bunch against ``TAGS``.
+
+Other tag windows
+^^^^^^^^^^^^^^^^^
+
+The bench runs the top as it stands, with ``TAGS`` = 128. ``make bench-tags`` runs ``backpressure`` at ``TAGS`` =
+256 and 384. For each size it writes, under ``build/a2a_pull/bench_tags/``, a copy of the top with the parameter
+set, a copy of ``design.json`` that names that copy and keeps ``backpressure`` as its only run, and a sign-off
+configuration that reads that ``design.json``. It then runs ``signoff run --only design,bench`` on that
+configuration, and it fails unless both checks pass at both sizes. It also fails when the top has no line
+``parameter TAGS = 128`` or the configuration no ``design =`` line to replace.
+
+Its fault case, ``make bench-tags-fault``, runs the same at ``TAGS`` = 256 with a copy of ``rtl/byte_count.v`` whose
+update queue has four entries. It passes only when the bench fails with ``rsp_ready`` low while a beat is offered.
+CI runs both targets beside the bench, and ``make signoff`` runs both among its own steps.
+
+Results
+^^^^^^^
+
+We ran the steps on the RTL of commit ``b46ce4d``, whose update queue has four entries and lowers ``rsp_ready`` when
+it fills, and on the RTL of ``476ef4c``, which gives the queue ``TAGS`` / 2 + 8 entries and lets one update leave
+every two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Target
+     - Queue of four entries
+     - Queue of ``TAGS`` / 2 + 8 entries
+   * - ``backpressure`` (``TAGS`` = 128)
+     - FAIL at cycle 22,881, ``rsp_ready`` low with a beat of tag 9 offered, edge ``e + 15`` after the first of 8
+       read ends
+     - PASS, rate 1.0000 in every step, largest bunch 128
+   * - ``make bench-tags`` (256, 384)
+     - FAIL at both sizes, at the same cycle and edge
+     - PASS at both sizes, rate 1.0000 in every step, largest bunches 256 and 384
+   * - ``make bench-tags-fault``
+     - the bad input fails as expected (its copy of ``byte_count.v`` is the same as the original), at cycle 22,881
+       with tag 9, edge ``e + 15``
+     - the bad input fails as expected, at cycle 22,886 with tag 12, edge ``e + 15``
+   * - the other eleven runs
+     - PASS
+     - PASS
+
+The bench stops at its first failure. We therefore also ran ``backpressure`` once with Verilator's error limit
+raised, so that the run went on past it, at ``TAGS`` = 128. With the queue of four entries, ``rsp_ready`` was low at
+edges ``e + 15`` to ``e + 21`` after each of the five bunches of eight read ends that other beats followed. In the
+sweep it was low for 21 cycles at a time, from edge ``e + 14`` or ``e + 15`` on, with 15 cycles between stretches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Beats
+     - Cycles offered
+     - Beats that waited
+     - Rate, four entries
+     - Rate, ``TAGS`` / 2 + 8 entries
+   * - Ends of eight
+     - 3,072
+     - 3,107
+     - 35
+     - 0.9887
+     - 1.0000
+   * - Bunches of 16
+     - 288
+     - 309
+     - 21
+     - 0.9320
+     - 1.0000
+   * - Bunches of 32
+     - 320
+     - 362
+     - 42
+     - 0.8840
+     - 1.0000
+   * - Bunches of 64
+     - 384
+     - 468
+     - 84
+     - 0.8205
+     - 1.0000
+   * - Bunches of 128
+     - 512
+     - 689
+     - 177
+     - 0.7431
+     - 1.0000
+
+At ``TAGS`` = 128 the two steps add 27,823 ``clk`` cycles to ``backpressure``, which then simulates 53.2 us instead
+of 22.2 us. With the queue of ``TAGS`` / 2 + 8 entries and four runs at a time, ``backpressure`` took 4.8 s and
+6.4 s in two sign-off runs, and the twelve runs took 26.8 s and 31.2 s together (sign-off's ``rtl_simulation_s``).
+Before the steps, on the RTL of ``b46ce4d``, they took 3.2 s and 28.2 s. At ``TAGS`` = 384 the run simulates
+102.6 us, most of it in the 136 reads of 64 beats that the largest bunch needs.
 
 Figures
 -------
@@ -726,6 +864,8 @@ Limits
   cycles, and ``reset_reg`` finds its traffic already done when it waits for a descriptor. These were seen in probe
   simulations with the bench of ``c8919b5``, and the lower rates are not covered.
 - Scan mode is not driven. ``scan_en`` and ``scan_mode`` stay 0 and ``scan_in`` is random.
+- The bunched read ends sweep sizes that double from 16, and ``TAGS``, and their bunches are of two-beat reads,
+  apart from the reads of 64 beats above 248. Bunches of long reads are run at eight only.
 - The hand-over order is checked only while ``INFLIGHT_CAP`` is above the reads of every peer (the opening burst of
   ``workload`` and the walk of ``short_reads``). With a binding cap a peer becomes eligible again at some cycle after
   its last beat that the specification does not fix, so the bench cannot tell which peers were eligible at a

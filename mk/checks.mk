@@ -17,12 +17,13 @@ export FLOORPLAN_DB SCAN_CHAINS
   synth-repro-first synth-repro-second
 
 # CI
-# Every step runs, so that one failure does not hide the next. The bench, a second synthesis and the
-# grid-layer DRC's cases run beside the flow: global placement spends most of its time on one thread, in the rebuffering of its
-# first timing-driven iteration (900 of 1,279 s in run r17). The checks of the placed database
-# follow the flow, and each step's output is printed whole once all have ended.
+# Every step runs, so that one failure does not hide the next. The bench, the bench at the other tag windows
+# with its fault case, a second synthesis and the grid-layer DRC's cases run beside the flow: global placement
+# spends most of its time on one thread, in the rebuffering of its first timing-driven iteration (900 of 1,279 s
+# in run r17). The checks of the placed database follow the flow, and each step's output is printed whole once
+# all have ended.
 CI_LOGS := $(FLOW_BUILD)/ci
-CI_BESIDE := ci-bench synth-repro-first check-grid-drc-cases
+CI_BESIDE := ci-bench bench-tags bench-tags-fault synth-repro-first check-grid-drc-cases
 CI_AFTER := ci-flow ci-early ci-floorplan
 CI_STEPS := $(CI_AFTER) $(CI_BESIDE) ci-synth-repro
 

@@ -2,7 +2,7 @@
 # make signoff rebuilds every result up to the GDS (make final), then runs the sign-off command on the whole
 # configuration and the project's own checks on the final database. Every step runs, so that one failure
 # does not hide the next, and the target fails if any step failed. The sign-off command's verdict line and
-# report are in build/signoff/a2a_pull/; the own checks write under $(FLOW_BUILD)/own and checks.
+# report are in build/signoff/a2a_pull/; the own checks write under $(FLOW_BUILD)/own, checks and bench_tags.
 FLOW_BUILD ?= build/a2a_pull
 THREADS ?= 8
 FINAL_DB := $(FLOW_BUILD)/final.odb
@@ -10,8 +10,9 @@ FINAL_DB := $(FLOW_BUILD)/final.odb
 # The sign-off command and the own checks read the final database and nothing that the other writes, so the
 # sign-off command runs in the background, with its output in SIGNOFF_RUN_LOG, while the own checks run one
 # after the other. Its verdict lines are printed when it ends.
-SIGNOFF_OWN_STEPS := check-floorplan-final check-slvt-final check-reset-reach-final own-checks check-ir own-faults \
-  check-ir-fault check-slvt-fault check-reset-reach-final-fault check-grid-drc check-grid-drc-cases
+SIGNOFF_OWN_STEPS := check-floorplan-final check-slvt-final check-reset-reach-final own-checks check-ir bench-tags \
+  own-faults check-ir-fault check-slvt-fault check-reset-reach-final-fault bench-tags-fault check-grid-drc \
+  check-grid-drc-cases
 SIGNOFF_RUN_LOG := $(FLOW_BUILD)/signoff_run.log
 
 .PHONY: signoff signoff-run check-floorplan-final check-slvt-final check-reset-reach-final check-reset-reach-final-fault

@@ -190,6 +190,7 @@ module a2a_pull_tb;
   bit          rec_accepted [RECORDS];
   bit          rec_stale [RECORDS];
   bit          rec_held [RECORDS];
+  bit          rec_released [RECORDS];
   logic [63:0] rec_dest [RECORDS];
   int          response_list [$];
 
@@ -202,6 +203,26 @@ module a2a_pull_tb;
   bit          stale_release = 1'b0;
   int          presented_uid = -1;
   logic [511:0] presented_data = '0;
+  bit          last_beat_hold = 1'b0;
+  int          bunch_target = 8;
+  int          bunch_idle = 0;
+  int          waiting_last [$];
+  int          bunch_queue [$];
+
+  // BUNCHED READ ENDS
+  bit          full_rate_check = 1'b0;
+  int          offered_cycles = 0;
+  int          offered_accepts = 0;
+  int          offer_first = -1;
+  int          offer_last = -1;
+  int          stall_count = 0;
+  int          stall_start = -1;
+  int          stall_tag = 0;
+  int          bunch_size = 0;
+  int          bunch_largest = 0;
+  int          bunch_count = 0;
+  int          bunch_first_cycle = 0;
+  int          bunch_presented = 0;
 
   // HOST WRITES
   typedef struct packed {
@@ -442,6 +463,7 @@ module a2a_pull_tb;
     rec_accepted[uid] = 1'b0;
     rec_stale[uid] = 1'b0;
     rec_held[uid] = 1'b0;
+    rec_released[uid] = 1'b0;
     rec_dest[uid] = '0;
     return uid;
   endfunction
@@ -461,6 +483,7 @@ module a2a_pull_tb;
   function automatic bit response_allowed(input int uid);
     int tag;
     if (response_hold || rec_held[uid] || rec_ready[uid] > cycle) return 1'b0;
+    if (last_beat_hold && !rec_stale[uid] && !rec_released[uid] && rec_next[uid] >= rec_beats[uid] - 1) return 1'b0;
     if (response_only_uid >= 0 && uid != response_only_uid) return 1'b0;
     tag = rec_tag[uid];
     if (!rec_stale[uid]) return 1'b1;
@@ -474,6 +497,8 @@ module a2a_pull_tb;
   task automatic engine_lost(input bit refund);
     int uid;
     expected_writes.delete();
+    waiting_last.delete();
+    bunch_queue.delete();
     for (int tag = 0; tag < 512; tag++) begin
       uid = tag_uid[tag];
       if (uid >= 0) begin
@@ -724,8 +749,34 @@ module a2a_pull_tb;
           if (credit_per_beat && rec_epoch[uid] == credit_epoch) credit_at[(cycle + credit_delay) % 1024]++;
           rec_next[uid]++;
           if (rec_next[uid] >= rec_beats[uid]) remove_response(uid);
+          else if (last_beat_hold && !rec_stale[uid] && rec_next[uid] == rec_beats[uid] - 1) waiting_last.push_back(uid);
         end
         presented_uid = -1;
+      end
+
+      // FULL RATE
+      // A stretch of rsp_ready low is printed when it ends, and the first one of a measurement fails.
+      if (full_rate_check) begin
+        if (rsp_valid) begin
+          offered_cycles++;
+          if (offer_first < 0) offer_first = cycle;
+          offer_last = cycle;
+        end
+        if (rsp_fire) offered_accepts++;
+        if (rsp_valid && !rsp_ready && dma_ready && cpl_ready) begin
+          if (stall_start < 0) begin
+            stall_start = cycle;
+            stall_tag = rsp_hdr[8:0];
+            if (stall_count == 0)
+              fail($sformatf("rsp_ready low at cycle %0d with a beat of tag %0d offered, edge e+%0d after the first of %0d read ends, dma_ready and cpl_ready high",
+                             cycle, stall_tag, cycle - bunch_first_cycle, bunch_size));
+          end
+          stall_count++;
+        end else if (stall_start >= 0) begin
+          $display("bunched_ends: rsp_ready low from cycle %0d to %0d (edges e+%0d to e+%0d after the first of %0d read ends) with tag %0d offered",
+                   stall_start, cycle - 1, stall_start - bunch_first_cycle, cycle - 1 - bunch_first_cycle, bunch_size, stall_tag);
+          stall_start = -1;
+        end
       end
 
       // DESCRIPTORS
@@ -804,6 +855,7 @@ module a2a_pull_tb;
           rec_accepted[uid] = 1'b1;
           rec_ready[uid] = cycle + random_range(latency_min, latency_max);
           response_list.push_back(uid);
+          if (last_beat_hold && rec_beats[uid] == 1) waiting_last.push_back(uid);
           offer_pending = 1'b0;
           if (cycle == last_accept_cycle + 1) adjacent_accepts++;
           accept_total++;
@@ -850,6 +902,28 @@ module a2a_pull_tb;
     credit_at[cycle % 1024] = 0;
 
     if (presented_uid >= 0 && !response_allowed(presented_uid)) presented_uid = -1;
+
+    // Held last beats leave as one bunch once enough reads wait on theirs, or once nothing else has been offered
+    // for 32 cycles, so that the last reads of a pull are not held for good.
+    if (last_beat_hold && bunch_queue.size() == 0 && waiting_last.size() > 0 &&
+        (waiting_last.size() >= bunch_target || bunch_idle >= 32)) begin
+      bunch_size = waiting_last.size();
+      if (bunch_size > bunch_largest) bunch_largest = bunch_size;
+      bunch_count++;
+      bunch_presented = 0;
+      foreach (waiting_last[i]) begin
+        rec_released[waiting_last[i]] = 1'b1;
+        bunch_queue.push_back(waiting_last[i]);
+      end
+      waiting_last.delete();
+    end
+
+    if (presented_uid < 0 && !response_hold && bunch_queue.size() > 0) begin
+      presented_uid = bunch_queue.pop_front();
+      if (bunch_presented == 0) bunch_first_cycle = cycle + 1;
+      bunch_presented++;
+      presented_data = beat_pattern(presented_uid, rec_next[presented_uid]);
+    end
     if (presented_uid < 0 && !response_hold) begin
       if (response_only_uid >= 0) begin
         if (rec_next[response_only_uid] < rec_beats[response_only_uid] && response_allowed(response_only_uid))
@@ -864,6 +938,7 @@ module a2a_pull_tb;
       end
       if (presented_uid >= 0) presented_data = beat_pattern(presented_uid, rec_next[presented_uid]);
     end
+    bunch_idle = (presented_uid < 0) ? bunch_idle + 1 : 0;
   end
 
   // CLK PORT DRIVE
@@ -1953,6 +2028,139 @@ module a2a_pull_tb;
       wait_traffic_done(20000);
       check_bytes(30, 4096 + 64 * (fillers + 1));
     end
+    check_idle();
+    check_credits();
+
+    bunched_ends_of_eight();
+    bunched_ends_sweep();
+  endtask
+
+  // BUNCHED READ ENDS
+  task automatic hold_last_beats(input int target);
+    bunch_target = target;
+    last_beat_hold = 1'b1;
+    foreach (response_list[i])
+      if (!rec_stale[response_list[i]] && rec_next[response_list[i]] == rec_beats[response_list[i]] - 1)
+        waiting_last.push_back(response_list[i]);
+  endtask
+
+  task automatic start_full_rate();
+    offered_cycles = 0;
+    offered_accepts = 0;
+    offer_first = -1;
+    offer_last = -1;
+    stall_count = 0;
+    stall_start = -1;
+    bunch_size = 0;
+    bunch_largest = 0;
+    bunch_count = 0;
+    bunch_first_cycle = cycle;
+    full_rate_check = 1'b1;
+  endtask
+
+  task automatic stop_full_rate(input string what);
+    full_rate_check = 1'b0;
+    last_beat_hold = 1'b0;
+    $display("bunched_ends: %s: bunches %0d, largest %0d, beats %0d, cycles offered %0d, rate %0.4f, waited %0d, cycles without a beat %0d",
+             what, bunch_count, bunch_largest, offered_accepts, offered_cycles,
+             real'(offered_accepts) / real'((offered_cycles > 0) ? offered_cycles : 1), stall_count,
+             offer_last - offer_first + 1 - offered_cycles);
+  endtask
+
+  // Sixteen peers of three 4 KiB reads at INFLIGHT_CAP 1. Eight reads at a time are offered, so the last beats of
+  // eight reads end back to back while the next eight reads still have most of their beats to follow.
+  task automatic bunched_ends_of_eight();
+    int start;
+
+    set_ready(0, 0);
+    set_ready(1, 0);
+    set_ready(2, 0);
+    top_up(65535);
+    set_cap(1);
+    for (int peer = 0; peer < 16; peer++) write_base(peer, random_base());
+    latency_min = 0;
+    latency_max = 8;
+    response_window = 8;
+    response_hold = 1'b1;
+    start = accept_total;
+    for (int peer = 0; peer < 16; peer++) post_peer(peer, 3 * 4096, 64'h0000_0040_0000_0000, 1'b1, 16'h0042);
+    `AWAIT(accept_total >= start + 16, 5000, "the first reads of peers 0 to 15")
+
+    hold_last_beats(8);
+    start_full_rate();
+    response_hold = 1'b0;
+    wait_traffic_done(20000);
+    stop_full_rate("ends of eight");
+    if (bunch_largest < 8) fail($sformatf("largest bunch of read ends %0d, expected 8", bunch_largest));
+    for (int peer = 0; peer < 16; peer++) check_bytes(peer, 3 * 4096);
+  endtask
+
+  // Bunches of 16, 32 and so on up to TAGS, each of two-beat reads, one read per peer. Above 248 reads the first
+  // peers also carry a 4 KiB read ahead of their short one, at INFLIGHT_CAP 2. Eight more peers with reads of 32
+  // beats give the beats that follow a bunch, and when the bunch holds every tag they claim the tags that it frees.
+  task automatic bunched_ends_sweep();
+    int          sizes [$];
+    int          size;
+    int          longs;
+    int          extras;
+    int          peers;
+    int          start;
+    int          offered;
+    int          accepted;
+    int          largest;
+    int          waited;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    // bases through one staged low word
+    peers = (tags + 8 < 256) ? tags + 8 : 256;
+    low = random32() & 32'hFFFF_FFC0;
+    reg_write(base_address(0, 1'b0), low);
+    base_staged = low;
+    for (int peer = 0; peer < peers; peer++) begin
+      high = random32();
+      reg_write(base_address(peer, 1'b1), high, 1'b1);
+      peer_base[peer] = {high, low};
+    end
+
+    for (size = 16; size < tags; size *= 2) sizes.push_back(size);
+    sizes.push_back(tags);
+    latency_min = 0;
+    latency_max = 8;
+    response_window = 512;
+    offered = 0;
+    accepted = 0;
+    largest = 0;
+    waited = 0;
+    foreach (sizes[i]) begin
+      size = sizes[i];
+      longs = (size > 248) ? size - 248 : 0;
+      extras = 8;
+      set_cap(longs > 0 ? 2 : 1);
+      response_hold = 1'b1;
+      start = accept_total;
+      for (int peer = 0; peer < longs; peer++)
+        post_peer(peer, 4096 + 128, 64'h0000_0040_0000_0000, 1'b1, 16'h0042);
+      for (int peer = longs; peer < size - longs; peer++)
+        post_peer(peer, 128, 64'h0000_0040_0000_0000, 1'b1, 16'h0042);
+      for (int peer = size - longs; peer < size - longs + extras; peer++)
+        post_peer(peer, 2048, 64'h0000_0040_0000_0000, 1'b1, 16'h0042);
+      `AWAIT(accept_total >= start + ((size + extras < tags) ? size + extras : tags), 10000, "the reads of a bunch")
+
+      hold_last_beats(size);
+      start_full_rate();
+      response_hold = 1'b0;
+      wait_traffic_done(40000);
+      stop_full_rate($sformatf("bunches of %0d", size));
+      offered += offered_cycles;
+      accepted += offered_accepts;
+      waited += stall_count;
+      if (bunch_largest > largest) largest = bunch_largest;
+      if (bunch_largest < size) fail($sformatf("largest bunch of read ends %0d, expected %0d", bunch_largest, size));
+      check_bytes(size - longs - 1, 128);
+    end
+    $display("bunched_ends: sweep: rate %0.4f, largest bunch %0d of %0d tags, waited %0d",
+             real'(accepted) / real'((offered > 0) ? offered : 1), largest, tags, waited);
     check_idle();
     check_credits();
   endtask
