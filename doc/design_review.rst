@@ -4,6 +4,8 @@ Design review
 The plan was reviewed before any design work by reading it against the requirements and working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that
 covers it. A second round of cases (S1 to S5) came after the first; they changed the floorplan and the power sequencing.
+A third round (Q1) came with the update queue sized from the tag window, and worked cases through the new queue, its
+bound and its read of the posted length.
 
 Status, as run. Every bench run named under "Covered by" passed in sign-off's bench check of run r29, and sign-off's
 gate-level simulation in the same run passed the bench runs on the synthesized and the final netlists. The Murphi
@@ -39,7 +41,8 @@ missed by 1.7 ps on two internal endpoints and by 0.6 ps at one output (record "
      - 256 one-beat reads end in 256 consecutive cycles, but the single-port byte-count macro takes one update per two
        cycles. 128 updates queue up, one is lost and a completion never posts.
      - serious
-     - Updates of one peer merge in a small queue, and a full queue holds the drain.
+     - A full update queue holds the drain, so no update is lost, and ``hold_responses`` lowers ``rsp_ready`` one
+       entry short of full.
      - bench run ``short_reads`` with ``cpl_ready`` low
      - passes, runs r14, r24, r25, r27 and r29 (bench and gate-level simulation)
    * - O3
@@ -184,3 +187,16 @@ missed by 1.7 ps on two internal endpoints and by 0.6 ps at one output (record "
      - Macros take only R0, R180, MX and MY. The base macro stands upright in a widened corner of the always-on L.
      - floorplan check in CI (macro orientation)
      - macro orientation passes in the floorplan check on the final databases of runs r10, r14, r24, r25, r27 and r29
+   * - Q1
+     - Sixteen peers have 4 KiB reads in flight, and the last beats of eight of them come on eight consecutive edges
+       with other beats behind them. The four-entry update queue fills, since updates leave one per two cycles, and
+       ``rsp_ready`` is low for seven cycles with a beat offered. Bunches of up to ``TAGS`` read ends leave up to
+       ``TAGS``/2 updates waiting.
+     - serious
+     - Updates carry the peer and a bit for a read shorter than 4 KiB, and wait in a queue of ``TAGS``/2 + 8 entries
+       that holds the responses at ``TAGS``/2 + 7. The posted length of the next update is read in the write cycle of
+       the one before, so hand-overs do not slow the updates. The review found no fault in the bound, the read ahead
+       or the length of a shorter read, and two figures of the interface that it corrected (150 or 151 beats, and the
+       two-cycle lag of ``rsp_ready``).
+     - bench run ``backpressure`` (bunched read ends), ``make bench-tags`` at ``TAGS`` = 256 and 384
+     - passes on the RTL of ``476ef4c``; fails on the RTL before it
