@@ -19,16 +19,23 @@ the ports: responses west, DMA writes east, and the register port, requests, com
 
 ## Status
 
-The current RTL (the always-on control of `2d87d5c`) is signed off by run r36 (record "Runs r35 and r36"): `make
-signoff THREADS=12` in a fresh clone of `2a177ba` with an empty build folder and nothing seeded gave `SIGNOFF PASS
-a2a_pull: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and 12 of 12 steps of
-`make signoff` passed, among them `make check-grid-drc` on the final GDS. Sign-off figures: setup +3.1 ps at SS, hold
-+9.0 ps at FF, clock slew 59.8 ps at TT (limit 60 ps), port skew 48.4 ps at SS, IR drop 2.34%, 83.1 mW at TT, 109,398
-cells. The hand-off views that the integration notes describe are `make handoff` of r36's final database, and `make
-check-handoff-model` passed on them at each corner, with its fault case failing. No release covers the current RTL:
-the release bars (`signoff run ... --release`) have not been run on it. Release 1.0 (commit `84bfb69`, run r29,
-release notes) stands for the RTL before `2d87d5c`, and its GDS breaks the kit's M8.L.1 at one point of the power
-grid (release notes).
+The current RTL, with the byte-count update queue of `476ef4c`, is not signed off: no layout of it has finished.
+The last finished layout is run r36 (record "Runs r35 and r36"), `make signoff THREADS=12` in a fresh clone of
+`2a177ba`, whose RTL has the four-entry update queue. It gave `SIGNOFF PASS a2a_pull: 27 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record`, and 12 of 12 steps of `make signoff` passed, among them `make
+check-grid-drc` on the final GDS. Sign-off figures of r36: setup +3.1 ps at SS, hold +9.0 ps at FF, clock slew 59.8 ps
+at TT (limit 60 ps), port skew 48.4 ps at SS, IR drop 2.34%, 83.1 mW at TT, 109,398 cells. The hand-off views that the
+integration notes describe are `make handoff` of r36's final database, and `make check-handoff-model` passed on them
+at each corner, with its fault case failing. Every layout figure in the table below is of r36 and so of the RTL before
+`476ef4c`. No release covers the current RTL: the release bars (`signoff run ... --release`) have not been run on
+it. Release 1.0 (commit `84bfb69`, run r29, release notes) stands for the RTL before `2d87d5c`, and its GDS breaks the
+kit's M8.L.1 at one point of the power grid (release notes).
+
+In `476ef4c` byte-count updates carry the peer and a bit for a read shorter than 4 KiB and wait in a queue of
+`TAGS`/2 + 8 entries, and the posted length of the next update is read ahead, so updates leave one per two cycles
+however hand-overs fall. The four-entry queue before it lowered `rsp_ready` when the last beats of reads of different
+tags came back to back, and the bench run `backpressure` now ends reads in bunches of up to `TAGS` and fails on any
+offered beat that waits. `make bench-tags` runs it at `TAGS` = 256 and 384.
 
 In `2d87d5c` the clamp group of the base table, register and status outputs closes at a `clk` edge, the `clk` half of
 the register crossing takes the edge-aligned resets, so no input of the base macro follows `rst_n` between edges, and
@@ -46,7 +53,7 @@ The table gives each target against the latest measured figure and the run that 
 `signoff/pending` with their figures, and the runs are in `runs/`.
 
 RTL freeze is declared at commit `82748a1`: every run from r3 to r19 used its RTL, and a later change to `rtl/` needs
-a reason from a report, a review row or a failing test. Two such changes have been made: the engine reset copies, after run r14's setup misses, and the always-on control of `2d87d5c`, after two faults found by working cases through the RTL. Before that change the reset reach check failed on the base macro and the bench run `stale_beats` failed on a beat taken at the last edge of an engine access. Synthesis keeps the RTL's state encoding from `1d042f1`
+a reason from a report, a review row or a failing test. Three such changes have been made: the engine reset copies, after run r14's setup misses, the always-on control of `2d87d5c`, after two faults found by working cases through the RTL, and the byte-count update queue of `476ef4c`, after `rsp_ready` fell on bunched read ends. Before that change the reset reach check failed on the base macro and the bench run `stale_beats` failed on a beat taken at the last edge of an engine access. Synthesis keeps the RTL's state encoding from `1d042f1`
 (`synth -nofsm`), which the RTL checks of r10 and r14 confirmed.
 
 | Target | Value | Measured | Run |
@@ -104,13 +111,14 @@ kit of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `make model` needs
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement, sign-off's early checks on the placed database, the floorplan and scan check and the reset reach check with their fault cases, the synthesis reproducibility check with its fault case, and the grid-layer DRC's cases; the bench, a second synthesis and the grid-layer DRC's cases run beside the flow |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the bench at `TAGS` = 256 and 384 with its fault case, the flow through global placement, sign-off's early checks on the placed database, the floorplan and scan check and the reset reach check with their fault cases, the synthesis reproducibility check with its fault case, and the grid-layer DRC's cases; the bench, a second synthesis and the grid-layer DRC's cases run beside the flow |
 | `make place` | synthesis, floorplan, power grid, global placement, scan and detailed placement into `build/a2a_pull/` |
 | `make cts`, `make route-global`, `make route`, `make eco`, `make final` | the clock trees, global route, detailed route, the ECO (extraction of the routed layout in a session of its own, timing repair on its SPEF, then an incremental route of a clean layout, or a whole second route of one that the route stage left with violations, in a third session; then a second pass on the first pass's routed layout that swaps cells for their faster threshold-voltage twins in place, keeps every wire and needs no route, then clock gates whose enable still misses the second pass's aim swapped to their SLVT twins in place), and fill with the final database, DEF, netlist and GDS |
 | `make signoff` | everything up to the GDS, then `signoff run signoff/a2a_pull.toml --record` (its figures go to `runs/signoff.csv`) in the background, beside the project's own checks on the final database, each of which runs even when an earlier one fails |
 | `make own-checks`, `make own-faults`, `make check-ir`, `make check-slvt-final`, `make check-floorplan-final` | the own checks alone: power-down four-state simulation, reset X, scan shift, idle power, IR drop at 1.25 times full-load power, SLVT share, and floorplan, utilization and scan targets, with the fault case of each |
 | `make check-reset-reach`, `make check-reset-reach-fault` | what each reset synchronizer output that asserts at once reaches through logic, on the placed database (`RESET_REACH_DB`), and its fault case; it stands in for sign-off's crossings check, which stops at the synchronizer flops (`signoff/pending`) |
 | `make check-grid-drc`, `make check-grid-drc-cases` | the flow's KLayout deck, cut to its rules from M7 to V9, on the whole die of the final GDS (`GRID_DRC_GDS`), and its cases: two M8 straps that meet end to end pass, and the same with a 1 nm step fail on M8.L.1; it stands in for sign-off's drc, which reads a sample of the die's windows (`signoff/pending`) |
+| `make bench-tags`, `make bench-tags-fault` | the bench run `backpressure` on copies of the top at `TAGS` = 256 and 384, and its fault case with a four-entry update queue; the bench itself runs the top at `TAGS` = 128 |
 | `make model` | both Murphi models |
 | `make handoff` | the hand-off views of the final database in `build/a2a_pull/handoff/` with a manifest (see the integration notes) |
 | `make check-handoff-model`, `make check-handoff-model-fault` | the timing model in a wrapper top against flat timing of the routed database, and its fault case |
