@@ -423,11 +423,12 @@ now runs in every run, and it passes.
 Coverage
 --------
 
-All runs together reach 99.4% of the RTL's lines (875 of 880) and 98.6% of its branches (426 of 432), against 98.6%
-and 97.5% before the stimulus above was added. On the RTL of commit ``82748a1`` the figures are 99.46% and 98.65%
-(sign-off's coverage check, which CI now runs with the bench and the mutants). The new steps reached a base access that waits for an engine read of
-the table, a ``BYTES`` read that waits for a byte-count write, merges into the update queue and the power-ups
-withdrawn in WAIT_OK and SETTLE. No input can reach what is left, and we propose these as coverage exclusions:
+All runs together reach 99.47% of the RTL's lines and 98.91% of its branches on the RTL of ``476ef4c`` with the bench
+of ``1f7f464`` (sign-off's coverage check in CI of ``1f7f464``). Earlier stimulus reached a base access that waits for
+an engine read of the table, a ``BYTES`` read that waits for a byte-count write and the power-ups withdrawn in WAIT_OK
+and SETTLE. Since ``476ef4c`` a byte-count update can start in the cycle of a post's cursor write, because its posted
+length was read ahead, so the CLEAR that follows can wait for the update's write, and the bench reaches that branch.
+No input can reach what is left, and we propose these as coverage exclusions:
 
 .. list-table::
    :header-rows: 1
@@ -435,9 +436,6 @@ withdrawn in WAIT_OK and SETTLE. No input can reach what is left, and we propose
 
    * - Line
      - Why no input reaches it
-   * - ``eng_regs.v:140`` (else)
-     - A post enters CLEAR the cycle after its cursor write, and that write holds the posted-length port, so no
-       byte-count update starts in that cycle and none writes in the CLEAR cycle. CLEAR never waits.
    * - ``eng_regs.v:191`` (default)
      - Writes of ``ENG_STATUS``, ``CREDITS`` and ``BYTES`` end with 0x05 and unmapped words with 0x06 in the register
        port, so no other word reaches the write decode.
@@ -453,8 +451,9 @@ Mutants
 -------
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic. The latest draw is from sign-off's
-mutants check on the RTL of ``2d87d5c`` with the bench of ``4d53afa``. It caught 28 of 30 and 17 of 20, after one
-mutant (15, the reset of a queued length in the cursor) proved equivalent and was drawn again.
+mutants check on the RTL of ``476ef4c`` with the bench of ``1f7f464``, in CI of ``1f7f464``. It caught 27 of 30 and 16
+of 20, after one mutant (14, the reset of a queued length in the cursor) proved equivalent and was drawn again. The
+bench of ``b46ce4d`` gave the same counts on that RTL, so the bunched read ends catch no further mutant of this draw.
 
 The stimulus listed below was chosen on an earlier draw, and the list gives that draw's mutant numbers. On its RTL and
 bench that draw gave 28 of 30 and 18 of 20 caught, after one mutant proved equivalent and one set aside by the
@@ -473,12 +472,12 @@ same check on the bench with only the fixes described under Status on the RTL.
    * - 30 over all modules
      - 21 of 30
      - 28 of 30
-     - 28 of 30
+     - 27 of 30
      - 26
    * - 20 in control logic
      - 12 of 20
      - 18 of 20
-     - 17 of 20
+     - 16 of 20
      - 14
 
 The new steps catch these mutants of the earlier draw at the ports:
@@ -488,14 +487,14 @@ The new steps catch these mutants of the earlier draw at the ports:
   as a hand-over out of order;
 - every peer at cap 1 in ``registers``: two in-flight counts that never change (99, 109), as a second read in
   flight at cap 1;
-- ``backpressure``: the merge of a waiting update (90) and its adder in the second entry (8), as a completion that
-  never comes, ``IDLE`` ignoring the completion queue (22), and the carried base of a queued read (93), as a wrong host
-  address;
+- ``backpressure``: the merge of a waiting update (90) and its adder in the second entry (8) of the merging update
+  queue that ``476ef4c`` replaced, as a completion that never comes, ``IDLE`` ignoring the completion queue (22), and
+  the carried base of a queued read (93), as a wrong host address;
 - the carried bases of ``workload``: one node of the beat-address carry tree (19).
 
-The survivors of the latest draw are below, all 5 named by the check. Mutants 8, 98 and 105 also survived the earlier
-draw, 8 and 105 under the number in parentheses. The earlier draw's fourth survivor, 30 (an inverted clock into the
-flag gate of peer 61), is not in the latest draw.
+The survivors of the latest draw are below, all 7 named by the check. Mutants 7, 18, 97, 105 and 106 change the
+same places as the survivors 8, 19, 98, 105 and 106 of the draw on ``2d87d5c``, and 20 and 100 are in the new
+byte-count logic. For 20 and 100 the reason below is worked through the RTL and was not simulated.
 
 .. list-table::
    :header-rows: 1
@@ -504,25 +503,35 @@ flag gate of peer 61), is not in the latest draw.
    * - Mutant
      - Change
      - Why no port check sees it
-   * - 8 (7)
+   * - 7
      - inverted clock into the field gate of tag 121
      - The fields are clocked half a cycle early. Their data and the gate's enable (the claim, from
        ``head_valid``, ``tag_ready``, the credit compare and ``req_valid``) all come from flops, so in a simulation
        without delays the early edge loads the values that the next rising edge would. The mutant is a timing fault
-       that only the layout's timing can see. A copy of the RTL with this change gave the same value at every output
-       in every cycle of all twelve runs.
-   * - 19
+       that only the layout's timing can see. A copy of the RTL with this change (as mutant 8 of the draw on
+       ``2d87d5c``) gave the same value at every output in every cycle of all twelve runs.
+   * - 18
      - engine reset taken out of the enable of the R2 clock gate in the response path
      - The R2 data flops (beat data, host address, byte-enable count, last flag, peer and beat index) keep the last
        beat before a reset, while ``write_valid`` is cleared. They feed only the staging macros and the sideband
        entries, which take them only in a cycle with ``write_valid`` high, after R2 has loaded a new beat. During the
-       reset the sideband word is forced to 0 ahead of the entries. A copy of the RTL with this change gave the same
-       value at every output in every cycle of all twelve runs.
-   * - 98
+       reset the sideband word is forced to 0 ahead of the entries. A copy of the RTL with this change (as mutant 19
+       of the draw on ``2d87d5c``) gave the same value at every output in every cycle of all twelve runs.
+   * - 20
+     - one group propagate term of the byte-count adder inverted, at bit 21 of its fifth level
+     - The term matters only with a carry out of bits 5 to 0 of the addition. An update adds 4096 or the low 12 bits
+       of the posted length, and only a peer's last read adds a length with low bits, once per post, to a count that
+       the post cleared. The two operands therefore never both have bits set below bit 6, and no carry leaves bit 5.
+   * - 97
      - read enable of tag macro 0 stuck on for the upper tag bits
      - Only beats of tags of ``TAGS`` or more read the macro in addition, and their data are replaced by the zero word
        of the tag window, so nothing that leaves the block changes.
-   * - 105 (104)
+   * - 100
+     - engine reset taken out of the clock gate of update queue entry 50
+     - The entry keeps its word over an engine reset instead of clearing it. An entry is read only between its write
+       and the start of its update, because the queue count and both pointers are cleared by the reset, so the old
+       word never reaches the count macro or the posted-length port.
+   * - 105
      - ``BYTES`` decode taken for writes
      - Writes of ``BYTES`` end with 0x05 in the register port and never reach the engine registers.
    * - 106
@@ -533,11 +542,11 @@ flag gate of peer 61), is not in the latest draw.
        first reset) while ``dma_valid`` is low, and the first host write loads every slice. The interface
        specification asks for 0 at the outputs only during a reset or isolation, where the clamps hold them, and
        binds the ``dma`` fields only while ``dma_valid`` is high. The difference is therefore allowed, and no check
-       of the specification can see it. In a copy of the RTL with this change, every run showed these fields not 0
-       between a reset and the next host write, and every run passed.
+       of the specification can see it. In a copy of the RTL with this change (on ``2d87d5c``), every run showed these
+       fields not 0 between a reset and the next host write, and every run passed.
 
 The mutants check of the earlier draw took 4 min (237 s) with 6 threads, the bench check 34 s and the coverage check
-47 s. The latest draw took 498 s with 3 threads.
+47 s. The latest draw took 1,113 s on 3 cores beside a layout run.
 
 Engine reset copies
 -------------------

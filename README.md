@@ -58,12 +58,12 @@ a reason from a report, a review row or a failing test. Three such changes have 
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Bench on RTL | every run passes | 16 of 16 items (with the beat at the end of an engine access in `stale_beats`) | run r36, sign-off `bench` |
-| Placement rate | at least 0.99 beat per cycle | 1.0 | run r36, `bench_beats_per_cycle` |
-| Read interval | at most 2 cycles | 2.0 | run r36, `bench_read_interval_cycles` |
-| Tag reuse latency | at most 9 cycles | 4 | run r36, `bench_tag_reuse_cycles` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (1 more proved equivalent), 17 of 20; the five survivors are traced at the ports in the test plan | run r36, sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.46% and 98.65% | run r36, sign-off `coverage`; in CI |
+| Bench on RTL | every run passes | 16 of 16 items, with the bunched read ends in `backpressure`; `make bench-tags` passes at `TAGS` = 256 and 384 | CI of `1f7f464`, sign-off `bench` |
+| Placement rate | at least 0.99 beat per cycle | 1.0; 1.0 with bunched read ends of up to `TAGS` at 128, 256 and 384 tags | CI of `1f7f464`, `bench_beats_per_cycle` and the `bunched_ends` lines |
+| Read interval | at most 2 cycles | 2.0 | CI of `1f7f464`, `bench_read_interval_cycles` |
+| Tag reuse latency | at most 9 cycles | 4 | CI of `1f7f464`, `bench_tag_reuse_cycles` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (1 more proved equivalent), 16 of 20; the seven survivors are traced at the ports in the test plan | CI of `1f7f464`, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.47% and 98.91% | CI of `1f7f464`, sign-off `coverage` |
 | Murphi models | no error, no deadlock | 38,147 and 379,108 states, no error | `make model`, commit `bfc0d7d` |
 | `clk` setup at SS, 5% OCV, after placement | at least -56 ps (5% of the period) | +2.0 ps | run r36, detailed placement |
 | `clk` setup and hold after the clock tree (flow's own timing) | no negative slack | setup +0.1 ps (slow), hold +4.7 ps (fast) | run r36, tree stage |
