@@ -700,3 +700,13 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - as r35; sign-off routing, DRC and LVS pass; grid-layer DRC (M7 to V9, whole die) 0 judged markers
      - 17,976.1 (final stage); utilization 52.7%; netlist, final DEF and GDS equal to r35's (GDS apart from dates)
      - Runs r35 and r36
+   * - q1
+     - ``476ef4c`` (working tree), ``make route-global THREADS=8`` in the kept build folder
+     - global route
+     - +0.6 placed, -1.9 after the trees, -13.6 after global route
+     - -0.014 after global route
+     - +8.6 after the trees, -7.0 after global route
+     - 0
+     - not run
+     - 16,251.0 placed, 18,085.8 after global route; utilization 52.90%
+     - Update queue from the tag window
