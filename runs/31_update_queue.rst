@@ -38,10 +38,10 @@ We placed and routed the working tree of ``476ef4c`` to global route in the kept
      - r36 (RTL before ``476ef4c``)
      - q1
    * - synthesis
-     - 14,058 um2 or so (r24 to r36)
+     - not in r36's record (14,021.1 um2 in r24)
      - 14,089.4 um2, 97,112 cells in the two domains
    * - detailed placement
-     - setup +2.0 ps, utilization 49.32%
+     - setup +2.0 ps
      - setup +0.6 ps, utilization 49.43%, 24,148 flops
    * - clock trees
      - setup +0.1 ps, hold +4.7 ps
