@@ -8,8 +8,9 @@ hand-off views are used.
 
 The figures come from run r36 (``make signoff THREADS=12`` of commit ``2a177ba`` from a clean checkout with an empty
 build folder, record "Runs r35 and r36"), read by ``make handoff`` on r36's final database, unless a figure names
-another run. Run r36's sign-off gave ``SIGNOFF PASS`` (README, section Status), and these views are the signed-off
-block.
+another run. Run r36's sign-off gave ``SIGNOFF PASS`` (README, section Status). Its RTL has the four-entry
+byte-count update queue of the RTL before ``476ef4c``, so these views are of the last signed-off block and not of the
+current RTL, whose layout has not finished.
 
 Hand-off views
 --------------
