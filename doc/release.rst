@@ -2,11 +2,13 @@ Release 1.0
 ===========
 
 Release 1.0 stands for the RTL before ``2d87d5c``, which changed the always-on control (the clamps of the base
-table's inputs and the root clock gate). The current RTL is signed off by run r36 (record "Runs r35 and r36"):
-``make signoff THREADS=12`` of ``2a177ba`` from a clean checkout with an empty build folder gave ``SIGNOFF PASS
-a2a_pull: 27 passed`` with 12 of 12 steps of ``make signoff``, and the hand-off views that the integration notes
-describe are ``make handoff`` of r36's final database, with the model check passing at each corner. The release bars
-(``signoff run ... --release``) have not been run on r36, so no release covers the current RTL. The rest of this note
+table's inputs and the root clock gate). The RTL from ``2d87d5c`` to before ``476ef4c`` is signed off by run r36
+(record "Runs r35 and r36"): ``make signoff THREADS=12`` of ``2a177ba`` from a clean checkout with an empty build
+folder gave ``SIGNOFF PASS a2a_pull: 27 passed`` with 12 of 12 steps of ``make signoff``, and the hand-off views that
+the integration notes describe are ``make handoff`` of r36's final database, with the model check passing at each
+corner. The current RTL, with the byte-count update queue of ``476ef4c``, has no finished layout and is not signed
+off. The release bars (``signoff run ... --release``) have not been run on r36 or later, so no release covers the
+current RTL. The rest of this note
 describes release 1.0 as it was built and judged.
 
 Release 1.0's GDS breaks the kit's M8.L.1 (minimum feature length of M8, 40 nm) at (187.226, 253.269) um: an M8
@@ -15,7 +17,7 @@ Sign-off's drc, which reads a sample of the die's 10 um windows, did not read th
 below does not cover it. The check of ``make check-grid-drc`` (the flow's deck from M7 to V9 on the whole die) found
 this one marker on the shapes of ``84bfb69``'s power grid stage, rebuilt in a clean clone and written to GDS by a
 script that is not committed; no later stage draws on M8. The grid of ``ab804f2`` and later keeps every bridge edge
-either flush with both straps or at least the layer's minimum step inside them, and the current layout passes the
+either flush with both straps or at least the layer's minimum step inside them, and r36's layout passes the
 check.
 
 Release 1.0 of ``a2a_pull`` is commit ``84bfb69``, as built and judged by run r29 (record "Run r29"):
