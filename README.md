@@ -47,7 +47,8 @@ check-reset-reach` stands in for it, in CI and in `make signoff`. Sign-off's drc
 the die's 10 um windows (115 of 572 in r36), so a fault between them goes unread; that item is open as a `tool:` row
 too, and `make check-grid-drc` stands in for the grid's layers, the deck's rules from M7 to V9 on the whole die, in
 `make signoff`, with its cases in CI. Below M7 the deck reads only sign-off's windows. CI's 20-minute aim is still
-open: 1,246 s for `a625961` with the machine otherwise idle, 2,171 s for `2a177ba` on 3 cores beside another run.
+open: 1,246 s for `a625961` with the machine otherwise idle, 2,534 s for `1f7f464` (9 of 9 steps, with the bench at
+the other tag windows) on 3 cores beside another run.
 
 The table gives each target against the latest measured figure and the run that made it. Open items stand in
 `signoff/pending` with their figures, and the runs are in `runs/`.
@@ -76,7 +77,7 @@ a reason from a report, a review row or a failing test. Three such changes have 
 | Die area | at most 53,910 um2 (frozen with the RTL) | 53,907 um2, fixed in the floorplan from `aadbc5f` | floorplan of run r19 and of CI at `0d0440f` |
 | Clock slew at the typical corner | at most 60 ps at register clock pins | passes (clocks 24 of 24 items); 59.784 ps at `u_engine.u_tag_table.g_tag[89].fields[12]_reg/CLK`, a margin of 0.2 ps; port-register spread 48.4 ps against 55.6 ps at SS | run r36, sign-off `clocks` |
 | Synthesis reproducibility | the same netlist from the same commit | five syntheses at 1, 2 and 8 threads, one sha256; `make check-synth-repro` in CI | record "Synthesis reproducibility", `2dc6202` |
-| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs, and of `6fe7a89` (1,557 s, 1,125 s of it in global placement, the machine otherwise idle); 6 of 6 in clean clones of `5d5c5ac` (2,137 s), `985d7fc` (2,141 s) and `1c89998` (2,152 s), pinned to 3 cores beside runs r27 and r28; 6 of 6 in a clean clone of `fa7855d` (2,626 s, pinned to 3 cores beside the release run of r29); 6 of 6 in a clean clone of `ad9e98f` (1,767 s, pinned to 3 cores beside run r31) and of `a625961` (1,246 s, 14 threads, the machine otherwise idle) | `.ci/run` in clean clones of `f1ebef6`, `6fe7a89`, `5d5c5ac`, `985d7fc`, `1c89998` `fa7855d`, `ad9e98f` and `a625961` |
+| CI time | aim of 20 minutes | 1,821 s on 8 cores (6 of 6 steps passed), 1,292 s of it in global placement; 6 of 6 passed again in clean clones of `4b7f144` (2,688 s) and `61e2994` (2,771 s), each pinned to 3 cores beside other runs, and of `6fe7a89` (1,557 s, 1,125 s of it in global placement, the machine otherwise idle); 6 of 6 in clean clones of `5d5c5ac` (2,137 s), `985d7fc` (2,141 s) and `1c89998` (2,152 s), pinned to 3 cores beside runs r27 and r28; 6 of 6 in a clean clone of `fa7855d` (2,626 s, pinned to 3 cores beside the release run of r29); 6 of 6 in a clean clone of `ad9e98f` (1,767 s, pinned to 3 cores beside run r31) and of `a625961` (1,246 s, 14 threads, the machine otherwise idle); 9 of 9 in a clean clone of `1f7f464` (2,534 s, pinned to 3 cores beside run r37) | `.ci/run` in clean clones of `f1ebef6`, `6fe7a89`, `5d5c5ac`, `985d7fc`, `1c89998` `fa7855d`, `ad9e98f`, `a625961` and `1f7f464` |
 | Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | sign-off: `VDD` 1.21%, `VDD_ENG` 1.70% (tag macro), `VSS` 2.34% (base macro); own check at 1.25 times: 1.98% (`VDD`), 1.52% (`VDD_ENG`), 1.56% (`VSS`) | run r36, `make signoff` |
 | Idle standard-cell power | at most 15% of full load | 2.2% (0.927 of 42.140 mW, typical, extracted) | run r36, `make signoff` |
 | Power-down four-state simulation | no output or always-on input unknown, bases kept, traffic again after power-up, quick power-up on a slow regulator (S3), forced power-down with a waiting descriptor (S4) | passes (856 clamps, 0 unknown outputs, 24 bases read back), with its four fault cases failing as intended | run r36, `make signoff`; figures of earlier runs in the verification plan |
