@@ -55,3 +55,48 @@ The worst setup path after global route runs from ``u_engine.u_stage_buf.odd_ind
 is among the worst. The congestion map after global route (``runs/q1-groute-congestion.png``) shows the same spots
 as r36's. Both misses lie within what the ECO repaired in r36, so we started a whole ``make signoff`` from a clean
 checkout. The trial was not taken further.
+
+Run r37
+-------
+
+``make signoff THREADS=12`` of ``1f7f464`` in a fresh clone with an empty build folder, nothing seeded, pinned to
+cores 0 to 11, from 02:11 UTC, beside CI of the same commit on three cores. Every stage up to global route gave the
+figures of trial q1 exactly. The stages reached the GDS at 05:00 UTC (final stage: setup +4.4 ps at the slow corner,
+hold +5.4 ps at the fast corner, 109,349 cells, utilization 53.03%, SLVT 0.6%), and the routed floorplan check
+passed (utilization 53.0% in the window of 52.5 to 53.5%). The end of the working session stopped the run during
+sign-off and the own checks, so it has no sign-off verdict, and the current RTL is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - r37
+     - r36
+   * - global placement, scan, detailed placement
+     - 1,082, 40, 157
+     - setup +0.6 ps after detailed placement, utilization 49.43%, as q1
+     - iteration 812, overflow 0.192
+   * - clock trees
+     - 563
+     - setup -1.9 ps, hold +8.6 ps
+     - setup +0.1 ps, hold +4.7 ps
+   * - global route
+     - 638
+     - overflow 0, setup -13.6 ps (one endpoint), hold -7.0 ps
+     - overflow 0, setup -25.0 ps (TNS -398.3 ps), hold -5.1 ps
+   * - detailed route
+     - 2,547
+     - 58,566 / 9,589 / 6,581 / 429 / 165 / 116 / 65 / 30 / 4 / 4 / 2 / 2 / 1 / 1 / 0 after iterations 0 to 14
+     - 0 after iteration 7
+   * - ECO, first pass
+     - 60 + 368 + 2,082
+     - setup -57.1 to -15.8 ps, hold -5.8 to +5.4 ps, 680 cells changed or added, 1,330 nets rerouted, one net
+       taken off after DRT-1231, 0 router violations
+     - setup -44.8 to -26.9 ps, hold -11.0 to +9.0 ps, 387 cells, 761 nets, no DRT-1231
+
+The detailed router needed 14 iterations against r36's 7, and the first ECO pass started from a worse setup
+(-57.1 ps against -44.8 ps) and ended better (-15.8 ps against -26.9 ps). The second pass (24 cells swapped, 6 nets
+rerouted) reached -10.5 ps, and seven clock gates swapped to SLVT took the final stage to +4.4 ps, with hold +5.4 ps
+(r36: +3.4 ps and +9.0 ps). Sign-off's own timing of r37 was not read. The next run is the same ``make
+signoff`` of the current tree from a clean checkout, with the hours it needs (about 3.5 at 12 threads).

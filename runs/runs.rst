@@ -710,3 +710,13 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - not run
      - 16,251.0 placed, 18,085.8 after global route; utilization 52.90%
      - Update queue from the tag window
+   * - r37
+     - ``make signoff THREADS=12`` in a fresh clone of ``1f7f464`` with an empty build folder, nothing seeded
+     - GDS; stopped in sign-off and the own checks by the end of the working session, no sign-off verdict
+     - -13.6 after global route, -57.1 to -15.8 in the ECO's first pass, +4.4 after the final stage
+     - -0.014 after global route
+     - +8.6 after the trees, -7.0 after global route, -5.8 to +5.4 in the ECO's first pass
+     - 0
+     - router 0 after iteration 14; ECO route 0
+     - 18,085.8 after global route; utilization 52.90%
+     - Update queue from the tag window

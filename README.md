@@ -19,7 +19,9 @@ the ports: responses west, DMA writes east, and the register port, requests, com
 
 ## Status
 
-The current RTL, with the byte-count update queue of `476ef4c`, is not signed off: no layout of it has finished.
+The current RTL, with the byte-count update queue of `476ef4c`, is not signed off. Run r37 (`make signoff` of
+`1f7f464` from a clean checkout, record "Update queue from the tag window") reached the GDS with setup +4.4 ps and
+hold +5.4 ps in the flow's final report and 53.03% utilization, and was stopped during sign-off.
 The last finished layout is run r36 (record "Runs r35 and r36"), `make signoff THREADS=12` in a fresh clone of
 `2a177ba`, whose RTL has the four-entry update queue. It gave `SIGNOFF PASS a2a_pull: 27 passed; not applicable:
 lock, frozen, antenna, rebuilt, levels, faults, record`, and 12 of 12 steps of `make signoff` passed, among them `make
