@@ -718,5 +718,5 @@ with run r14's setup misses as the reason; runs r20 and later use them.
      - +8.6 after the trees, -7.0 after global route, -5.8 to +5.4 in the ECO's first pass
      - 0
      - router 0 after iteration 14; ECO route 0
-     - 18,085.8 after global route; utilization 52.90%
+     - 18,156.3 (final stage); utilization 53.03%
      - Update queue from the tag window
